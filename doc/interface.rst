@@ -1,0 +1,197 @@
+DPD adaptation engine interface
+===============================
+
+This document gives what is seen at the ports and registers of
+``dpd_adapt``, fully enough to verify the block from outside. The engine's
+function is in the specification (*DPD adaptation engine specification*).
+
+Ports
+-----
+
+=================== ===== ====== ========== ==========================================
+port                dir   width  clock      function
+=================== ===== ====== ========== ==========================================
+core_clk            in    1                 datapath clock, 140 MHz
+core_rst_n          in    1                 core reset, active low
+ring_clk            in    1                 ring clock, 40 MHz, asynchronous
+ring_rst_n          in    1                 ring reset, active low
+ref_valid           in    1      core_clk   reference sample valid
+ref_i, ref_q        in    16     core_clk   reference sample, Q1.15
+obs_valid           in    1      core_clk   observation sample valid
+obs_i, obs_q        in    16     core_clk   observation sample, Q1.15
+coef_valid          out   1      core_clk   coefficient valid, one cycle per index
+coef_index          out   5      core_clk   coefficient index, 0 to 17
+coef_i, coef_q      out   16     core_clk   coefficient, Q2.14
+ring_in_valid       in    1      ring_clk   ring packet valid
+ring_in_cmd         in    3      ring_clk   packet command
+ring_in_addr        in    16     ring_clk   packet address
+ring_in_data        in    32     ring_clk   packet data
+ring_out_valid      out   1      ring_clk   ring packet valid
+ring_out_cmd        out   3      ring_clk   packet command
+ring_out_addr       out   16     ring_clk   packet address
+ring_out_data       out   32     ring_clk   packet data
+scan_en             in    1                 scan shift enable, 0 in functional mode
+test_mode           in    1                 bypasses the reset synchronizers, 0 in
+                                            functional mode
+scan_in             in    9                 chains 0 to 7 on core_clk, chain 8 on
+                                            ring_clk
+scan_out            out   9                 chain outputs
+=================== ===== ====== ========== ==========================================
+
+Every input is registered at its pin and every output comes from a
+register, except ``coef_valid``, which is the output register qualified by
+the stall. The west pins run from north to south in the actuator's order:
+``ref_valid``, ``ref_i[15:0]``, ``ref_q[15:0]``, ``coef_valid``,
+``coef_index[4:0]``, ``coef_i[15:0]``, ``coef_q[15:0]``, each bus from bit 15
+down.
+
+Streams
+-------
+
+A stream sample is taken in every ``core_clk`` cycle in which its valid is
+high. The capture rules (reference word 0 on the first valid after a start,
+observation word n at ``obs_delay`` + n, capture error on a missing valid)
+are in the specification, section Capture. Outside capture the stream ports
+are ignored.
+
+Coefficient port
+----------------
+
+At the end of each block that does not end in an error or abort, indices 0
+to 17 are sent in ascending order, one per cycle while the engine is not
+stalled, with ``coef_valid`` high for exactly one cycle per index. A stall
+between two indices inserts cycles with ``coef_valid`` low.
+``coef_index``, ``coef_i`` and ``coef_q`` are held when ``coef_valid`` is
+low and carry no meaning then.
+
+Ring packets
+------------
+
+The ring carries one packet per ``ring_clk`` cycle. A packet is a request or
+a response.
+
+========= ================ ===========================================
+cmd       kind             meaning
+========= ================ ===========================================
+3'b000    read request     read the word at addr
+3'b001    write request    write data to the word at addr
+3'b100    response, ok     data is the read data, or the written data
+3'b101    response, busy   the access was refused and had no effect
+3'b110    response, error  address unmapped, or the core is in reset
+========= ================ ===========================================
+
+Other command codes are forwarded and never taken. The node owns the
+requests whose ``addr[15:12]`` equals its node number, 4'h1. It forwards
+every other packet unchanged, two cycles after it arrived. A request that
+it owns is answered by one response packet with the request's address.
+
+* If a transfer is already open, the request is turned into a busy
+  response in place (two cycles later).
+* If the core is in reset, it is turned into an error response in place.
+* Otherwise the request is removed from the ring, it crosses to the core,
+  and the response is sent later in the first cycle that has no packet to
+  forward. A register access is answered about 12 ``ring_clk`` cycles
+  after the request, and a memory access one core cycle later.
+
+While ``ring_rst_n`` is low, or until the synchronized ring reset has
+released, ``ring_out_valid`` is low and ``ring_in`` is ignored. A transfer
+that is open when ``core_rst_n`` asserts ends with an error response.
+
+Address map
+-----------
+
+``addr[11:0]`` is the local word address.
+
+============= ======================= =====================================
+local address memory or register      data
+============= ======================= =====================================
+0x000 - 0x008 registers               see Registers; others give an error
+0x100 - 0x1FF reference buffer        word n: ``{ref_i, ref_q}``
+0x200 - 0x2FF observation buffer      word n: ``{obs_i, obs_q}``
+0x300 - 0x37F bin memory              address 0x300 + 2 bin + half
+0x800 - 0x9FF lane 0 bank             address 0x800 + 2 word + half
+0xA00 - 0xBFF lane 1 bank             address 0xA00 + 2 word + half
+0xC00 - 0xDFF lane 2 bank             only with LANES = 3, else error
+============= ======================= =====================================
+
+Bin and bank words are wider than the ring's data, so each is reached as
+two halves. Half 0 holds bits 31:0 and half 1 the bits above. A read of
+half 0 reads the whole word and keeps its upper bits in a read-holding
+register, and a read of half 1 returns that register without a memory
+access. A write of half 1 goes to a write-holding register, and a write of
+half 0 writes the whole word from that register and the packet's data.
+Each half-1 access is answered ok. A bank word holds the real part of its
+value in bits 39:20 and the imaginary part in bits 19:0, and bits 47:40 are
+zero. The specification's Lanes and schedule section gives which row and
+column each bank address holds.
+
+Registers
+---------
+
+============= ============= ====== ============ ==============================================
+address       name          access reset        content
+============= ============= ====== ============ ==============================================
+0x000         ID            R      0xD9DA_0102  0xD9DA_0100 + LANES
+0x001         CONTROL       RW     0            [0] halt
+0x002         COMMAND       W      (reads 0)    [0] start, [1] initialize, [2] clear bins,
+                                                [3] clear status, [4] abort
+0x003         STATUS        R      0x600        see below
+0x004         OBS_DELAY     RW     0            [7:0] observation delay in samples
+0x005         LAMBDA        RW     0xFD71       [15:0] forgetting factor, unsigned Q0.16
+0x006         D_INIT        RW     0x0040_0000  initial diagonal, unsigned, 20 fraction bits
+0x007         BLOCKS        R      0            [15:0] blocks completed, wraps
+0x008         UPDATE_CYCLES R      0            [15:0] longest update of the last block
+============= ============= ====== ============ ==============================================
+
+Unused register bits read 0 and ignore writes. OBS_DELAY, LAMBDA and D_INIT
+are copied at each start, so a write during a block takes effect at the
+next one.
+
+STATUS:
+
+==== ======================== ================================================
+bit  name                     meaning
+==== ======================== ================================================
+2:0  phase                    0 idle, 1 capture, 2 binning, 3 prologue,
+                              4 update, 5 coefficients
+4    done                     sticky, a block completed and sent its
+                              coefficients
+5    capture_error            sticky, a block ended on a missing valid
+6    start_refused            sticky, a start came while a block was running
+7    bin_overflow             sticky, a sample met a full bin
+8    aborted                  sticky, a block was ended by the abort command
+9    factor_uninitialized     the next start initializes the factor
+10   bins_uninitialized       the next start clears the bins
+11   clearing_bins            the bin memory is being cleared
+12   halted                   the halt bit holds the engine
+==== ======================== ================================================
+
+The COMMAND bits act in this order within one write: clear status, abort,
+clear bins, start. Start with initialize also initializes the factor. A
+start while a block is in progress is answered busy and sets
+start_refused. Clear bins while binning runs or bins clear is answered
+busy. Abort in any phase ends the block, sets aborted and
+factor_uninitialized, and returns to idle. Clear status clears the sticky
+bits 4 to 8.
+
+Requests that meet
+------------------
+
+=============================================== =====================================================
+case                                            outcome
+=============================================== =====================================================
+ring read of a bank during an update            borrowed (two stall cycles), the update's results are
+                                                unchanged
+ring read of the bin memory during binning      borrowed, the bins are unchanged and every pair is
+                                                counted once
+ring write of a bank during a block             busy, no effect
+ring write or clear of the bins during binning  busy, no effect
+ring access to a capture buffer during capture  busy, no effect
+ring read of a capture buffer after capture     borrowed
+start while a block is in progress              busy, start_refused, the block goes on
+halt during coefficient write-out               indices pause and resume, each sent exactly once
+halt during an update                           the engine holds, ring reads of banks are answered,
+                                                results unchanged
+register write during a block                   takes effect at the next start (CONTROL at once)
+two requests to the node at once                the second is answered busy
+=============================================== =====================================================

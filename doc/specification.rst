@@ -1,0 +1,451 @@
+DPD adaptation engine specification
+===================================
+
+``dpd_adapt`` fits a memory-polynomial model of the power amplifier from a
+captured block of samples and writes the new coefficients to the
+predistorter actuator. It is one flat hard macro in IHP SG13G2. The datapath
+runs on ``core_clk`` at 140 MHz (7.14 ns), and the register ring runs on
+``ring_clk`` at 40 MHz, asynchronous to ``core_clk``.
+
+The Python model in ``model/`` is the executable form of this document and
+is bit-exact with the RTL. Where the two seem to differ, the model defines
+the numbers and this document defines the timing. Ports, registers and the
+ring protocol are in the interface specification (*DPD adaptation engine
+interface*).
+
+Block overview
+--------------
+
+A block starts when the ring writes the start command. The engine then runs
+these phases, and the phase is visible in the status register.
+
+=========== ============================================================ ===================
+phase       work                                                         cycles
+=========== ============================================================ ===================
+capture     256 reference and 256 observation samples into the buffers   256 + obs_delay
+binning     power bins of all 256 sample pairs, one pair per 2 cycles    512 + 8
+prologue    delay line filled, one pass over the banks for the first     about 210
+            inner products, or the initialization pass
+update      251 inverse QR-RLS updates (samples 5 to 255)                251 x 198
+coefficient 18 weights narrowed to Q2.14 on the coefficient port         18 + 4
+=========== ============================================================ ===================
+
+A block takes about 50,700 cycles (0.36 ms) at ``obs_delay`` = 0 and
+LANES = 2. The factor, diagonal and weights are kept from block to block,
+so the fit improves over blocks. The bins accumulate until the ring clears
+them.
+
+Units
+-----
+
+================ ==================== =====================================================
+unit             module               content
+================ ==================== =====================================================
+capture          ``dpd_capture``      port registers of both streams, two 256x32 buffers
+basis generator  ``dpd_basis``        odd-order terms, 7-sample delay line of terms
+boundary cell    ``dpd_boundary``     diagonal, alpha chain, reciprocals, rotation parameters
+rotation lane    ``dpd_lane``         one bank, rotation multiply-add, inner-product unit
+binning          ``dpd_binning``      power bins in the 64x64 bin memory
+sequencer        ``dpd_sequencer``    phases, schedule counters, ``stall_q``
+register file    ``dpd_registers``    ring decode, registers, borrowed memory accesses
+coefficient port ``dpd_coef_port``    weight narrowing and output registers
+ring node        ``dpd_ring_node``    ring packets and the crossing to ``core_clk``
+================ ==================== =====================================================
+
+SRAMs, clock gates, synchronizers and reset synchronizers are used only
+through the wrappers ``sram_256x32``, ``sram_256x48``, ``sram_64x64``,
+``clock_gate``, ``sync_cell`` and ``reset_sync``. Every SRAM read is
+registered in the cycle after the access, with no logic in front of the
+read register, because the macros' clock-to-output time is 5.2 to 5.4 ns at
+the slow corner. Reads assert A_REN and writes assert A_WEN only, so a
+write leaves the macro output at the last word read.
+
+Number formats
+--------------
+
+Qm.n is a two's complement number with m integer bits including the sign
+and n fraction bits, unless it is called unsigned. Complex values have equal
+real and imaginary formats. Every narrowing rounds half to even and then
+saturates to the target width. The rounding shift is exact integer
+arithmetic, so results do not depend on the order of a sum.
+
+================================ ==================== ===================
+quantity                         format               bits per part
+================================ ==================== ===================
+reference, observation samples   Q1.15                16
+basis terms h                    Q1.15                16
+factor words U, weights w        Q4.16                20
+inner products g, error e        Q5.19                24
+rotation parameters p            Q5.19                24
+gain parameters v, gain b        Q10.14               24
+diagonal D, alpha                unsigned, 20 frac    32
+reciprocal mantissa y            unsigned Q1.20       21
+forgetting factor lambda         unsigned Q0.16       16
+coefficients                     Q2.14                16
+================================ ==================== ===================
+
+Basis generator
+---------------
+
+For a reference sample x = x_i + j x_q the generator forms three terms.
+
+* power = usat(rhe(x_i^2 + x_q^2, 15), 17), unsigned Q2.15
+* t1 = x
+* t3 = sat(rhe(x * power, 15), 16) on each part
+* t5 = sat(rhe(t3 * power, 15), 16) on each part
+
+rhe(v, s) is an arithmetic shift right by s bits with round half to even,
+sat(v, n) saturates to n-bit two's complement, and usat(v, n) to n-bit
+unsigned. Term index k = 6 o + m names order o (0 for t1, 1 for t3, 2 for
+t5) at tap m, where tap m holds sample n - m. The term index is also the
+coefficient index on the coefficient port, so the actuator must form the
+same terms.
+
+The delay line holds the terms of seven samples (21 complex terms). During
+update n it holds samples n + 1 down to n - 5. Taps 0 to 5 of this window
+are the next sample's vector h(n + 1), which the lanes use for inner
+products. Taps 1 to 6 are h(n), whose diagonal terms the boundary cell adds
+to the inner products. The line shifts once at the start of each update.
+Samples before 0 and after 255 of a block are zero, so no update uses a tap
+from an earlier block.
+
+The generator selects each lane's term at the source. Only the term
+h_i(n + 1) of the row that a lane writes in a cycle travels to that lane.
+
+Inverse QR-RLS recursion
+------------------------
+
+The engine solves d(n) = h(n)^T w for the 18 complex weights w, with d the
+observation and h the basis vector of the reference, under exponential
+forgetting with factor lambda. It keeps the inverse correlation matrix in
+square-root-free form, P = U D U^H, with U unit upper triangular and D
+diagonal and positive. This is the inverse QR decomposition with the
+square roots of its Givens rotations taken out, so the boundary cell needs
+one reciprocal for each column and no square root.
+
+The banks hold the 153 words U_ij (i < j, row i, column j) and the 18
+weights, which are treated as column 18 of each row. Row i therefore has
+18 - i words, 171 in all. The unit diagonal is implicit, and D is held in
+the boundary cell.
+
+Update n takes these steps, with j = 0 to 17. The inner products g and the
+filter output y were formed during update n - 1 from the words that it
+wrote (see Inner products).
+
+1. g_j = sat(G_j + 16 h_j(n), 24), where G_j is the sum of the rounded
+   products U_ij h_i(n) over i < j. e = sat(16 d(n) - Y, 24), where Y is
+   the sum of the rounded products w_i h_i(n).
+2. alpha_0 = 16 lambda. q_j = usat(rhe(|g_j|^2, 22), 24),
+   s_j = usat(rhe(D_j q_j, 16), 32), alpha_(j+1) = usat(alpha_j + s_j, 32).
+3. r_j = reciprocal(alpha_j) for j = 0 to 18 (see Reciprocal).
+4. p_j = -g_j r_j and v_j = D_j conj(g_j), narrowed to 24 bits.
+   p_18 = e r_18 is the weight parameter.
+5. D_j' = D_j (alpha_j r_(j+1)) (1 / lambda), with the narrowings given
+   below.
+6. For every row i: b = v_i. Then for j = i + 1 to 18 in order,
+   U_ij' = sat(rhe(2^17 U_ij + b p_j, 17), 20), and for j < 18 also
+   b = sat(rhe(2^16 b + U_ij v_j, 16), 24) with the old U_ij.
+
+The products b p_j and U_ij v_j are full complex products. Step 6 is the
+only work of the lanes, two complex multiply-adds for each of the 171
+words. Steps 1 to 5 are the boundary cell's.
+
+The narrowings of steps 4 and 5:
+
+* p_j = sat(rhe(-g_j y_j, 20 + E_j), 24), where (y_j, E_j) = r_j
+* v_j = (sat(rhe(D_j g_j.re, 25), 24), sat(rhe(-D_j g_j.im, 25), 24))
+* ratio_j = usat(rhe(alpha_j y_(j+1), 20 + E_(j+1)), 21)
+* inverse lambda = usat(rhe(2^20 y_0, 20 + E_0), 22)
+* D_j' = usat(rhe(usat(rhe(D_j ratio_j, 20), 32) inverse lambda, 20), 32)
+
+Reciprocal
+~~~~~~~~~~
+
+The reciprocal of an unsigned alpha with 20 fraction bits is a 21-bit
+mantissa y (Q1.20) and an exponent E, with 1/alpha = y 2^-E. An alpha of 0
+is taken as 1 LSB. With L the bit length of alpha, the mantissa M is alpha
+shifted so that its leading one is at bit 19 (bits below the 20 kept are
+dropped), and E = L - 21. The seed is y0 = 1024 SEED[M[18:13]], with
+SEED[k] = round(1024 / (1 + (k + 0.5) / 64)) for k = 0 to 63. Two Newton
+steps follow, each t = rhe(M y, 19), y = usat(rhe(y (2^21 - t), 20), 21).
+The result is accurate to about 2^-19.
+
+Forgetting factor
+~~~~~~~~~~~~~~~~~
+
+lambda is read from its register at the start of a block. Values from 0.5
+to 1 - 2^-16 are supported. Below 0.5 the inverse lambda saturates at 4 and
+the recursion no longer forgets exponentially. The default 0.99 (0xFD71)
+forgets with a time constant of 100 samples, which is 40% of a block.
+
+Initialization
+~~~~~~~~~~~~~~
+
+Initialization sets every U_ij and every weight to 0 and every D_j to the
+value of the D_INIT register (default 4.0, that is P = 4 I). It runs on the
+first start after a core reset or after an abort, and on a start with the
+initialize bit set.
+
+Convergence
+~~~~~~~~~~~
+
+``model/convergence.py`` runs the model on a memory-polynomial power
+amplifier with the coefficients below, driven by band-limited complex
+Gaussian blocks at an RMS level of 0.3, clipped at 0.95, with observation
+noise of 1e-4 RMS on each part, at the default lambda and D_INIT.
+
+=== ================= ================= =================
+tap order 1 (x)       order 3 (x|x|^2)  order 5 (x|x|^4)
+=== ================= ================= =================
+0   0.92 + 0.06j      -0.15 + 0.05j     0.05 - 0.02j
+1   0.07 - 0.03j      0.03 - 0.012j     -0.01 + 0.004j
+2   -0.025 + 0.01j    -0.01 + 0.006j    0.003
+3   0.012 + 0.004j    0.004j            0.0015j
+4   -0.006j           0.002             -0.001
+5   0.003             -0.001j           0.0005
+=== ================= ================= =================
+
+The largest coefficient error falls from 0.11 after the first block to
+0.004 after the third and stays between 0.002 and 0.008 over 20 blocks,
+which is the level of a double-precision RLS on the same data (0.003 to
+0.005). The diagonal stays between 0.10 and 2,700, inside its 4,096 limit.
+
+Inner products
+--------------
+
+Each lane tile has an inner-product multiply-add beside its rotation
+multiply-add. On every cycle in which the lane writes a word U_ij' (or a
+weight w_i'), it multiplies the word by h_i(n + 1), rounds each part of the
+product with rhe(product, 12), and adds it to the lane's accumulator for
+column j. Each lane keeps 18 accumulators (columns 1 to 17 and the weight
+column) of 30 bits per part. The boundary cell adds the lanes'
+accumulators for a column and the diagonal term at the start of the next
+update and clears them as it reads them.
+
+This is why an update needs no separate pass over the banks: the third use
+of every word, its inner product with the next basis vector, is made on the
+word that is being written. The first update of a block has no previous
+update, so the prologue makes one pass in which every word is read and
+written back unchanged (or with its initial value) and the inner products
+with h(5) are formed.
+
+Lanes and schedule
+------------------
+
+With LANES lanes the 18 rows are split into 2 LANES streams, two per lane.
+A stream processes its rows one after the other in ascending order, and a
+row's words in column order. A lane alternates between its two streams
+word by word, so two words of one row are always four cycles apart, which
+is the latency of the gain recursion b through the multiplier. A lane's
+bank holds its words at consecutive addresses in the order in which the
+lane processes them, so stream A owns the even addresses and stream B the
+odd ones.
+
+====== ====== ========================= ========================= =======
+LANES  lane   stream A rows             stream B rows             words
+====== ====== ========================= ========================= =======
+1      0      1 3 4 7 9 10 12 14 16     0 2 5 6 8 11 13 15 17     171
+2      0      0 6 11 12                 1 7 9 13 17               86
+2      1      3 4 8 14                  2 5 10 15 16              85
+3      0      1 11 13                   4 6 15                    57
+3      1      3 10 12                   0 9 17                    57
+3      2      5 7 14                    2 8 16                    57
+====== ====== ========================= ========================= =======
+
+Stream A of every lane has the same number of words as stream B or one
+more, so the interleave never puts two words of a row next to each other.
+
+A lane spends two cycles on each word, one bank read and one bank write, so
+its single-port bank is busy in every cycle of the update. The first word of
+a row takes b = v_i, which arrives beside p on the rotation parameter bus.
+
+Update timing
+~~~~~~~~~~~~~
+
+At LANES = 2 the busier lane needs 172 cycles for its 86 words. The limit
+is 378 / LANES + 24 = 213 cycles, so 41 cycles remain for the latency that
+is not overlapped. The update timing is counted from update start (cycle
+0), the cycle in which the boundary cell reads the first column's
+accumulators.
+
+================================================ ===========
+step                                             cycle
+================================================ ===========
+column j accumulators read, g_j formed           j
+alpha chain, reciprocal, p_j and v_j in table    at most j + 17
+table read for a lane, source register           + 1
+repeater register                                + 1
+lane input register, multiplier in next cycle    + 1
+first lane slot (every lane, slot 0)             T0 = 24
+last slot of the busier lane                     T0 + 170
+last write, inner-product product accumulated    + 8
+next update start                                at most 204
+================================================ ===========
+
+A lane's first slots need p_1, p_2, p_3 and p_4 and the weight parameter
+p_18 is first needed at slot 30, so T0 = 24 leaves every parameter in the
+table before its first use. The workload run measures the longest update
+and must report at most 213 cycles.
+
+Global stall
+------------
+
+The stall is decided in one register, ``stall_q``, in the sequencer. Every
+pipeline register of every unit except capture holds on each edge at which
+``stall_q`` is high, and no unit sees it a cycle late. The stall acts on the
+clock-gate enables (enable and not ``stall_q``), so no multiplexer sits in
+front of a bank read register.
+
+Its sources are a ring access to any SRAM (the access borrows the memory
+port) and the halt bit of the control register. A borrowed access runs as
+follows, with edge 0 the edge at which ``stall_q`` rises.
+
+========= =================================================================
+edge      action
+========= =================================================================
+0         the pipeline's last access A is performed and recorded; stall_q
+          rises
+1         the ring's access to its SRAM is performed, every other SRAM is
+          disabled, pipeline registers hold
+2         every SRAM whose record is a read repeats it (replay), pipeline
+          registers hold, stall_q falls
+3         the pipeline runs again; each read register captures the word of A
+========= =================================================================
+
+During a halt every SRAM is disabled, except for borrowed ring accesses, and
+each borrowed access is followed by a replay in the next cycle. ``stall_q``
+stays high until the halt bit is clear and the last access has been
+replayed, so a read register that is waiting for a word always captures
+that word. The record is the access that the SRAM performed on the edge at
+which ``stall_q`` rose, never the access held in its control registers.
+
+The coefficient port qualifies ``coef_valid`` with the stall, so a stall
+never repeats or drops an index.
+
+Ring accesses and the engine
+----------------------------
+
+No ring access ever waits on the engine. A ring access to a memory is
+either performed by borrowing the port or answered busy at once.
+
+===================================== =================================
+access                                response
+===================================== =================================
+read of a bank                        borrowed, any time
+write of a bank                       busy while a block is in progress
+read of the bin memory                borrowed, busy while bins clear
+write of the bin memory, clear bins   busy while binning runs or bins
+                                      clear
+any access to a capture buffer        busy during capture
+read of a capture buffer              borrowed outside capture
+write of a capture buffer             busy while a block is in progress
+start                                 busy and refused while a block is
+                                      in progress
+===================================== =================================
+
+Capture
+-------
+
+After a start the capture is armed. The first cycle in which ``ref_valid``
+is high holds reference word 0, and reference word n is expected n cycles
+later. Observation word n is expected ``obs_delay`` + n cycles after
+reference word 0. A sample whose valid is low in its expected cycle ends the
+block with the capture error status, and the engine returns to idle. A gap
+can therefore never misalign the block, and a dead observation stream ends
+the block after ``obs_delay`` cycles. A dead reference stream leaves the
+capture armed, and the ring can end it with the abort command. Valid
+samples outside the expected cycles are ignored. ``obs_delay`` ranges from
+0 to 255.
+
+Capture never stalls. The buffers are single-port, so the rest of the
+engine reads them only after capture has finished.
+
+Binning
+-------
+
+Binning reads sample pair n from both buffers every two cycles. It forms the
+reference power P = r_i^2 + r_q^2 (Q2.30), saturates it to 2^30 - 1 so that
+it stays below 1.0, and takes bin = P[29:24], that is floor(64 P). The
+64 bins span the power range of the unit circle, and the corner value
+(-1, -1) lands in bin 63.
+
+The product of the observation with the conjugate reference is narrowed to
+Q3.12 (15 bits, rhe by 18) on each part and added to the bin's 64-bit word.
+
+======== ======== ===================
+bits     field    format
+======== ======== ===================
+63:38    sum_re   Q14.12
+37:12    sum_im   Q14.12
+11:0     count    unsigned
+======== ======== ===================
+
+A bin holds at most 4,095 samples, within which the sums cannot overflow. A
+sample whose bin has reached that count leaves the word unchanged and sets
+the sticky bin-overflow status, so the three fields always stay together.
+The bin memory is single-port, so each pair takes a read cycle and a write
+cycle. When a pair's bin equals that of the pair before it, the read of
+the old word comes before the previous write lands, so the pending sum is
+forwarded and every pair is counted exactly once.
+
+A start after a core reset clears all 64 words during capture, and so does
+the clear-bins command (64 cycles) when binning is not running.
+
+Coefficient write-out
+---------------------
+
+After the last update the sequencer reads the 18 weights from the banks in
+index order, one a cycle. The coefficient port narrows each part to Q2.14
+(sat(rhe(w, 2), 16)) and drives ``coef_index``, ``coef_i`` and ``coef_q``
+with ``coef_valid`` high for exactly one cycle per index. Index k is
+coefficient k of the basis. The block then ends with the done status.
+
+Clocks and resets
+-----------------
+
+``core_clk`` is the only clock of the datapath, and ``ring_clk`` clocks the
+ring node alone. Both resets assert asynchronously and release through a
+two-stage ``reset_sync`` in their own domain. ``test_mode`` bypasses the
+reset synchronizers in scan shift.
+
+Each reset must be held for at least 8 ``ring_clk`` cycles (200 ns, 28
+``core_clk`` cycles), which covers the two-stage synchronizers of both
+domains and the four-phase handshake between them.
+
+A reset of ``core_clk`` alone returns the engine to idle, drops the block in
+progress, and marks the factor and the bins uninitialized. The next start
+initializes the factor, diagonal and weights and clears the bins. The SRAM
+control registers take the reset synchronously, so an asserting reset never
+cuts a write in the middle of a cycle. A reset of ``ring_clk`` alone leaves
+the engine running. No port accepts a transfer while the logic behind it is
+in reset: the capture ignores the streams, ``coef_valid`` stays low, and the
+ring node forwards nothing and sends nothing.
+
+Ring crossing
+~~~~~~~~~~~~~
+
+A ring request crosses to ``core_clk`` as held request fields with a
+synchronized request level, and the response returns as held fields with a
+synchronized acknowledge level (four-phase handshake). The held fields have
+no reset, and the far side copies them into its own registers when the
+synchronized level arrives.
+
+* A transfer whose request has reached the core completes there even if
+  ``ring_rst_n`` then asserts.
+* Only the side in reset drops its own part. After its own reset, each side
+  waits until the other side's level is low before it starts or accepts a
+  transfer, so no transfer from before a reset completes after it.
+* Each side synchronizes the other's reset state. While the core is in
+  reset, the ring node answers requests to the engine with an error
+  response and starts no crossing.
+* When the ring node sees the core in reset while a transfer is open, it
+  ends that transfer with an error response and lowers its request level.
+
+Scan
+----
+
+Full scan uses eight ``core_clk`` chains and one ``ring_clk`` chain,
+stitched by location after the first global placement, with no chain
+mixing clocks and no chain ending on a synchronizer's first stage. Clock
+gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the
+test enable driven by ``scan_en``.
