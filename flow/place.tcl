@@ -1,0 +1,35 @@
+source flow/setup.tcl
+
+read_def $build_dir/2_2_pdn.def
+read_sdc constraints/func.sdc
+source $wire_values
+set_routing_layers -signal $signal_layers
+set_dont_use $dont_use
+
+# scan_en and test_mode are left free in the layout, so that their nets get buffer trees and shift paths are repaired
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# first placement, which only orders the chains
+global_placement -density $place_density
+source flow/scan_stitch.tcl
+
+# placement with the chains
+global_placement -density $place_density -timing_driven -skip_initial_place
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+check_placement -verbose
+connect_supplies
+
+# reports
+report_checks -scenes slow -path_delay max -group_path_count 10 -format full_clock_expanded > $build_dir/3_place_paths.txt
+report_checks -scenes fast -path_delay min -group_path_count 10 > $build_dir/3_place_hold.txt
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/3_place_electrical.txt
+report_design_area
+
+write_def $build_dir/3_place.def
+write_verilog $build_dir/3_place.v

@@ -1,0 +1,66 @@
+set design dpd_adapt
+set build_dir build/flow
+if {[info exists env(FLOW_BUILD)]} {
+    set build_dir $env(FLOW_BUILD)
+}
+
+# kit
+set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set macros {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+set site CoreSite
+
+# corners
+define_corners slow fast
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+# SRAM views from the SRAM kit, because the platform's copies of the 256x48 and 64x64 Liberty give
+# A_DOUT a max_capacitance of 6.4e-14 pF and differ from the kit's in that line alone
+foreach macro $macros {
+    read_lef $sram_kit/lef/$macro.lef
+    read_liberty -corner slow $sram_kit/lib/${macro}_slow_1p08V_125C.lib
+    read_liberty -corner fast $sram_kit/lib/${macro}_fast_1p32V_m55C.lib
+}
+
+# wires, whose values are set once a design is read
+set wire_values $platform/setRC.tcl
+set signal_layers Metal2-Metal5
+set top_signal_layer Metal5
+set supply_layers {Metal1 Metal5 TopMetal1}
+
+# supplies of cells and SRAMs, joined again after each step that adds cells
+proc connect_supplies {} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    add_global_connection -net VDD -inst_pattern {.*u_macro} -pin_pattern {^VDD!$} -power
+    add_global_connection -net VDD -inst_pattern {.*u_macro} -pin_pattern {^VDDARRAY!$} -power
+    add_global_connection -net VSS -inst_pattern {.*u_macro} -pin_pattern {^VSS!$} -ground
+    global_connect
+}
+
+# cells
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1}
+set scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+
+# floorplan
+set core_utilization 0.53
+set core_aspect 1.5
+set core_margin_x 10.08
+set core_margin_y 11.34
+set macro_halo 40.0
+set clock_corner_clearance 100.0
+
+# scan
+set core_chains 8
+set ring_chains 1
+
+# placement
+set place_density 0.62
