@@ -23,14 +23,14 @@ these phases, and the phase is visible in the status register.
 phase       work                                                         cycles
 =========== ============================================================ ===================
 capture     256 reference and 256 observation samples into the buffers   256 + obs_delay
-binning     power bins of all 256 sample pairs, one pair per 2 cycles    512 + 8
-prologue    delay line filled, one pass over the banks for the first     about 210
+binning     power bins of all 256 sample pairs, one pair per 2 cycles    512 + 10
+prologue    delay line filled, one pass over the banks for the first     430
             inner products, or the initialization pass
 update      251 inverse QR-RLS updates (samples 5 to 255)                251 x 198
 coefficient 18 weights narrowed to Q2.14 on the coefficient port         18 + 4
 =========== ============================================================ ===================
 
-A block takes about 50,700 cycles (0.36 ms) at ``obs_delay`` = 0 and
+A block takes about 50,940 cycles (0.36 ms) at ``obs_delay`` = 0 and
 LANES = 2. The factor, diagonal and weights are kept from block to block,
 so the fit improves over blocks. The bins accumulate until the ring clears
 them.
@@ -59,6 +59,20 @@ registered in the cycle after the access, with no logic in front of the
 read register, because the macros' clock-to-output time is 5.2 to 5.4 ns at
 the slow corner. Reads assert A_REN and writes assert A_WEN only, so a
 write leaves the macro output at the last word read.
+
+Size
+----
+
+The plan estimated about 33,000 cells. The first full synthesis at LANES = 2
+gave about 87,000 cells and 11,600 registers (the run record of the first
+synthesis in runs/ has the count of each unit). The difference lies in the
+multipliers, which the estimate did not count at their real size in this
+library: each lane has four 24 x 24 real multipliers for its complex
+rotation and four 20 x 8 halves for its inner products, and the boundary
+cell has four shared multipliers and a 1,776-bit parameter table. LANES = 1
+would come nearer 33,000 but leaves four SRAMs, and the requirements ask for
+five, so LANES stays 2 and the planned size of the block is corrected to
+87,000 cells. Nothing was added or removed to reach a size.
 
 Number formats
 --------------
@@ -239,7 +253,8 @@ word by word, so two words of one row are always four cycles apart, which
 is the latency of the gain recursion b through the multiplier. A lane's
 bank holds its words at consecutive addresses in the order in which the
 lane processes them, so stream A owns the even addresses and stream B the
-odd ones.
+odd ones. ``model/dpd_model.py`` (lane_layout) gives the row and column of
+every address.
 
 ====== ====== ========================= ========================= =======
 LANES  lane   stream A rows             stream B rows             words
@@ -247,45 +262,76 @@ LANES  lane   stream A rows             stream B rows             words
 1      0      1 3 4 7 9 10 12 14 16     0 2 5 6 8 11 13 15 17     171
 2      0      0 6 11 12                 1 7 9 13 17               86
 2      1      3 4 8 14                  2 5 10 15 16              85
-3      0      1 11 13                   4 6 15                    57
+3      0      1 11 13                   4 6 15                    58
 3      1      3 10 12                   0 9 17                    57
-3      2      5 7 14                    2 8 16                    57
+3      2      5 7 14                    2 8 16                    56
 ====== ====== ========================= ========================= =======
 
 Stream A of every lane has the same number of words as stream B or one
 more, so the interleave never puts two words of a row next to each other.
 
 A lane spends two cycles on each word, one bank read and one bank write, so
-its single-port bank is busy in every cycle of the update. The first word of
-a row takes b = v_i, which arrives beside p on the rotation parameter bus.
+its single-port bank is busy in every cycle of the update.
 
 Update timing
 ~~~~~~~~~~~~~
 
-At LANES = 2 the busier lane needs 172 cycles for its 86 words. The limit
-is 378 / LANES + 24 = 213 cycles, so 41 cycles remain for the latency that
-is not overlapped. The update timing is counted from update start (cycle
-0), the cycle in which the boundary cell reads the first column's
-accumulators.
+At LANES = 2 the busier lane needs 172 cycles for its 86 words, and an
+update takes 198 cycles against the limit of 378 / LANES + 24 = 213.
+Cycle 0 is the update start.
 
-================================================ ===========
-step                                             cycle
-================================================ ===========
-column j accumulators read, g_j formed           j
-alpha chain, reciprocal, p_j and v_j in table    at most j + 17
-table read for a lane, source register           + 1
-repeater register                                + 1
-lane input register, multiplier in next cycle    + 1
-first lane slot (every lane, slot 0)             T0 = 24
-last slot of the busier lane                     T0 + 170
-last write, inner-product product accumulated    + 8
-next update start                                at most 204
-================================================ ===========
+=================================================== ===================
+step                                                cycle
+=================================================== ===================
+observation d(n) read                               1 to 8
+boundary job for column j (j = 5 to 18) starts      4 (j - 5) + 4
+v_j in the parameter table                          4 (j - 5) + 7
+p_j in the parameter table                          4 j + 2
+gain-only slots of the first rows of streams A, B   14, 16
+lane slot s issued, bank read                       18 + 2 s, 19 + 2 s
+b p and U v multiplies                              21 + 2 s, 22 + 2 s
+write of U', inner product accumulated              24 + 2 s, 28 + 2 s
+last read and last write of the busier lane         189, 194
+early jobs for columns 0 to 4 of the next update    56 + 4 j to 94
+delay line shift                                    197
+next update start                                   198
+=================================================== ===================
 
-A lane's first slots need p_1, p_2, p_3 and p_4 and the weight parameter
-p_18 is first needed at slot 30, so T0 = 24 leaves every parameter in the
-table before its first use. The workload run measures the longest update
-and must report at most 213 cycles.
+Each lane slot runs from its read access R: the boundary selects p_j at
+R - 1 and v_j at R, the lane multiplies b p at R + 2 and U v at R + 3,
+rounds U' at R + 4 and writes it at R + 5. The inner product of U' with
+h_i(n + 1) is formed in two halves and accumulated by R + 8. Two words of
+one row are four cycles apart, which closes the gain loop.
+
+The boundary cell runs one column job every four cycles on four shared
+multipliers. A job reads the lanes' accumulators and adds the diagonal
+term, forms g_j, squares it, forms v_j and the next alpha, runs the
+reciprocal's seed and two Newton steps, forms p_j and finally the new D.
+The columns 0 to 2 LANES of update n + 1 are complete once the lanes have
+passed them in update n, so their jobs run during update n ("early
+columns"), with h read from taps 0 to 5 before the shift. Their D values
+are updated one update ahead inside the boundary cell, which the model's
+numbers do not see. The inverse of lambda is formed by job 0 of every
+update and is the same within a block.
+
+The gain b of a row starts at v_i. v_i travels to the lane in the second
+cycle of the previous row's weight word, whose v slot is otherwise unused,
+and the first row of each stream gets a gain-only slot before the stream
+starts.
+
+========= ================= ===========
+LANES     update cycles     limit
+========= ================= ===========
+1         368               402
+2         198               213
+3         142               150
+========= ================= ===========
+
+The prologue fills the delay line with seven samples in 232 cycles and then
+makes one 198-cycle pass, 430 cycles in all. The sequencer registers start,
+abort, capture done and binning done, so each acts one cycle after it
+arrives. The workload run reads the longest update from the UPDATE_CYCLES
+register and must report at most 213 cycles.
 
 Global stall
 ------------
