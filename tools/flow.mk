@@ -8,3 +8,5 @@ PNR = laypnr -no_splash -no_init -exit -threads $(THREADS)
 OPENROAD = openroad -no_splash -no_init -exit -threads $(THREADS)
 
 SIGNOFF = signoff
+
+include tools/equiv.mk

@@ -32,7 +32,8 @@ read_sdc -read_dir /opt/signoff $sdc
 # clock gates stay as instantiated, also those that are always enabled
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
-synthesize -effort medium
+# the inner stages only guide the equivalence check, and the netlist is the same with or without them
+synthesize -effort medium -stages $reports/stages
 
 report_results > $reports/results.txt
 report_cell_usage > $reports/cell_usage.txt
