@@ -13,7 +13,7 @@ FLOORPLAN_DEF = $(BUILD)/2_1_floorplan.def
 PDN_DEF = $(BUILD)/2_2_pdn.def
 PLACE_DEF = $(BUILD)/3_place.def
 
-.PHONY: synth floorplan place early check-floorplan check-floorplan-selftest flow-check flow-ci images FORCE
+.PHONY: synth floorplan place equiv early check-floorplan check-floorplan-selftest flow-check flow-ci images FORCE
 .DELETE_ON_ERROR:
 
 # a stage runs again only when the content of its inputs changes: each stamp holds their sums and
@@ -63,6 +63,10 @@ $(PLACE_DEF): $(BUILD)/3_place.sha256
 	@cat $(BUILD)/scan_chains.txt
 	@grep -i "^worst slack\|^tns\|overflow:" $(BUILD)/3_place.log | tail -4
 
+# equivalence of the placed netlist with the RTL
+equiv: $(PLACE_DEF)
+	$(EQUIV) prove $(BUILD)/3_place.v $(BUILD)/synth/stages $(EQUIV_BUILD) $(RTL_FILES)
+
 # checks
 flow-check: $(PLACE_DEF)
 	FLOW_MODE=func $(OPENROAD) -log $(BUILD)/check_func.log flow/check.tcl > /dev/null || { tail -30 $(BUILD)/check_func.log; exit 1; }
@@ -89,7 +93,7 @@ check-floorplan-selftest: $(PLACE_DEF)
 early: $(PLACE_DEF)
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACE_DEF)
 
-flow-ci: place flow-check check-floorplan check-floorplan-selftest early
+flow-ci: place equiv flow-check check-floorplan check-floorplan-selftest early
 
 # layout pictures
 images: $(PLACE_DEF)
