@@ -74,9 +74,10 @@ R2-2  high     A core reset while the ring waits for When the ring node sees the
                an acknowledge deadlocks the          reset with a transfer open, it ends   every cycle of a transfer
                handshake.                            the transfer with an error response
                                                      and lowers its request.
-R2-3  high     A ring read while halted overwrites   A replay follows every borrowed ring  ``test=halt``: ring reads of every
-               the SRAM output that a frozen read    access, and stall_q stays high until  bank while halted in mid-update,
-               register is waiting for.              that replay is done.                  results bit-exact
+R2-3  high     A ring read while halted overwrites   A replay follows every borrowed ring  ``test=halt`` and
+               the SRAM output that a frozen read    access, and stall_q stays high until  ``test=borrow``: ring reads while
+               register is waiting for.              that replay is done.                  halted in mid-update, results
+                                                                                           bit-exact
 ===== ======== ===================================== ===================================== ==================================
 
 Found while writing the specification

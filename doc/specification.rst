@@ -149,7 +149,7 @@ wrote (see Inner products).
 1. g_j = sat(G_j + 16 h_j(n), 24), where G_j is the sum of the rounded
    products U_ij h_i(n) over i < j. e = sat(16 d(n) - Y, 24), where Y is
    the sum of the rounded products w_i h_i(n).
-2. alpha_0 = 16 lambda. q_j = usat(rhe(|g_j|^2, 22), 24),
+2. alpha_0 = 16 lambda. q_j = usat(rhe(g_j.re^2 + g_j.im^2, 22), 24),
    s_j = usat(rhe(D_j q_j, 16), 32), alpha_(j+1) = usat(alpha_j + s_j, 32).
 3. r_j = reciprocal(alpha_j) for j = 0 to 18 (see Reciprocal).
 4. p_j = -g_j r_j and v_j = D_j conj(g_j), narrowed to 24 bits.
@@ -219,10 +219,11 @@ tap order 1 (x)       order 3 (x|x|^2)  order 5 (x|x|^4)
 5   0.003             -0.001j           0.0005
 === ================= ================= =================
 
-The largest coefficient error falls from 0.11 after the first block to
-0.004 after the third and stays between 0.002 and 0.008 over 20 blocks,
-which is the level of a double-precision RLS on the same data (0.003 to
-0.005). The diagonal stays between 0.10 and 2,700, inside its 4,096 limit.
+The largest coefficient error falls from 0.106 after the first block to
+0.0038 after the third and stays between 0.0013 and 0.0075 from then on,
+the level of a double-precision RLS on the same data (0.0013 to 0.0057).
+The diagonal ranges from 0.085 to 3,312 over every update, inside its
+4,096 limit.
 
 Inner products
 --------------
