@@ -13,7 +13,7 @@ FLOORPLAN_DEF = $(BUILD)/2_1_floorplan.def
 PDN_DEF = $(BUILD)/2_2_pdn.def
 PLACE_DEF = $(BUILD)/3_place.def
 
-.PHONY: synth floorplan place equiv early check-floorplan check-floorplan-selftest flow-check flow-ci images FORCE
+.PHONY: bench ci synth floorplan place equiv early check-floorplan check-floorplan-selftest flow-check flow-ci images FORCE
 .DELETE_ON_ERROR:
 
 # a stage runs again only when the content of its inputs changes: each stamp holds their sums and
@@ -94,6 +94,13 @@ early: $(PLACE_DEF)
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACE_DEF)
 
 flow-ci: place equiv flow-check check-floorplan check-floorplan-selftest early
+
+# the test command of CI: function checks of sign-off, then the flow through placement
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/ci
+
+ci: bench
+	$(MAKE) flow-ci
 
 # layout pictures
 images: $(PLACE_DEF)
