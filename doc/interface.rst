@@ -94,8 +94,16 @@ it owns is answered by one response packet with the request's address.
   after the request, and a memory access one core cycle later.
 
 While ``ring_rst_n`` is low, or until the synchronized ring reset has
-released, ``ring_out_valid`` is low and ``ring_in`` is ignored. A transfer
-that is open when ``core_rst_n`` asserts ends with an error response.
+released, ``ring_out_valid`` is low and ``ring_in`` is ignored.
+
+A transfer that is open when ``core_rst_n`` asserts ends with an error
+response, unless the first stage of the node's acknowledge synchronizer has
+already taken the core's acknowledge. The node then sees the acknowledge at
+least one ``ring_clk`` cycle before it sees the reset, and the transfer ends
+with the response that the core formed (ok for an access that was
+performed). Either response leaves the node within 4 ``ring_clk`` cycles of
+the reset when no packet is waiting to be forwarded. An error response in
+this case does not say whether a write was performed before the reset.
 
 Address map
 -----------

@@ -39,12 +39,19 @@ module dpd_basis
   always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= '0;
-      ref_read_en <= 1'b0;
     end else begin
-      ref_read_en <= term_request && !next_sample[8];
       if (term_request) step <= 5'd1;
       else if (step != 5'd0 && step != 5'd16) step <= step + 5'd1;
       else step <= 5'd0;
+    end
+  end
+
+  // the read enable reaches the buffer's enable, so it takes the reset synchronously
+  always_ff @(posedge run_clk) begin
+    if (!rst_n) begin
+      ref_read_en <= 1'b0;
+    end else begin
+      ref_read_en <= term_request && !next_sample[8];
     end
   end
 

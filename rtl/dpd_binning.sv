@@ -124,7 +124,8 @@ module dpd_binning (
     end
   end
 
-  always_ff @(posedge pipe_clk or negedge rst_n) begin
+  // buffer read enables, reset synchronously as they reach the buffers' enables
+  always_ff @(posedge pipe_clk) begin
     if (!rst_n) begin
       bin_ref_read_en <= 1'b0;
       bin_obs_read_en <= 1'b0;

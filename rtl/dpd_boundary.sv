@@ -57,10 +57,17 @@ module dpd_boundary
   always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       cycle_q <= 8'hFF;
-      obs_read_en <= 1'b0;
     end else begin
       if (update_start) cycle_q <= 8'd1;
       else if (cycle_q != 8'hFF) cycle_q <= cycle_q + 8'd1;
+    end
+  end
+
+  // the read enable reaches the buffer's enable, so it takes the reset synchronously
+  always_ff @(posedge run_clk) begin
+    if (!rst_n) begin
+      obs_read_en <= 1'b0;
+    end else begin
       obs_read_en <= update_start;
     end
   end
@@ -558,16 +565,13 @@ module dpd_boundary
     assign lane_param[lane*48 +: 48] = repeat_param[lane];
 
     // every parameter is in the table before a lane takes it
-    always_ff @(posedge run_clk) begin
-      if (rst_n && !params_zero) begin
-        if (slot_valid[lane]) begin
-          assert (param_written[column] == current_parity) else $error("lane %0d: p_%0d taken before it was formed", lane, column);
-        end
-        if (second_q[lane] && second_index != NO_ROW) begin
-          assert (gain_written[second_index] == current_parity) else $error("lane %0d: v_%0d taken before it was formed", lane, second_index);
-        end
-      end
-    end
+    // the verdicts wait for the next edge, because a reset held from power-up shows on rst_n only after the first edge
+    assert property (@(posedge run_clk) disable iff (!rst_n)
+                     !params_zero && slot_valid[lane] && param_written[column] != current_parity |=> 1'b0)
+      else $error("lane %0d: p_%0d taken before it was formed", lane, $past(column));
+    assert property (@(posedge run_clk) disable iff (!rst_n)
+                     !params_zero && second_q[lane] && second_index != NO_ROW && gain_written[second_index] != current_parity |=> 1'b0)
+      else $error("lane %0d: v_%0d taken before it was formed", lane, $past(second_index));
   end
 
 endmodule

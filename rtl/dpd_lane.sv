@@ -127,8 +127,12 @@ module dpd_lane
   logic signed [47:0] product_ri;
   logic signed [47:0] product_ir;
 
+  // an initializing pass reads a bank that has never been written, so its words enter as zero
   always_ff @(posedge run_clk) begin
-    if (stage_valid[2]) begin
+    if (stage_valid[2] && initialize_q) begin
+      operand_re <= '0;
+      operand_im <= '0;
+    end else if (stage_valid[2]) begin
       operand_re <= 24'($signed(read_q[39:20]));
       operand_im <= 24'($signed(read_q[19:0]));
     end else if (stage_stream[1]) begin
@@ -317,11 +321,8 @@ module dpd_lane
   );
 
   // a read and a write never meet on the single port
-  always_ff @(posedge run_clk) begin
-    if (rst_n) begin
-      assert (!((word_slot || word_read) && stage_valid[4]))
-        else $error("lane %0d: read and write on one cycle", LANE);
-    end
-  end
+  // the verdict waits for the next edge, because a reset held from power-up shows on rst_n only after the first edge
+  assert property (@(posedge run_clk) disable iff (!rst_n) (word_slot || word_read) && stage_valid[4] |=> 1'b0)
+    else $error("lane %0d: read and write on one cycle", LANE);
 
 endmodule

@@ -131,11 +131,8 @@ module dpd_lane_inner
     inner_sum <= sum_read ? column_sum : 60'd0;
   end
 
-  always_ff @(posedge run_clk) begin
-    if (rst_n) begin
-      assert (!((stage_valid[2] || stage_valid[3]) && sum_read && column == sum_column))
-        else $error("inner product lands on the column being read");
-    end
-  end
+  // the verdict waits for the next edge, because a reset held from power-up shows on rst_n only after the first edge
+  assert property (@(posedge run_clk) disable iff (!rst_n) (stage_valid[2] || stage_valid[3]) && sum_read && column == sum_column |=> 1'b0)
+    else $error("inner product lands on the column being read");
 
 endmodule

@@ -67,18 +67,25 @@ module dpd_sequencer
 
   assign accept = mem_request && !ring_slot_q && !replay_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // these three steer the SRAM inputs, so they take the reset synchronously to avoid cutting an access mid-cycle
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       stall_q <= 1'b0;
       ring_slot_q <= 1'b0;
       replay_q <= 1'b0;
-      mem_done <= 1'b0;
-      halt_q <= 1'b0;
     end else begin
       ring_slot_q <= accept;
       replay_q <= ring_slot_q;
-      mem_done <= ring_slot_q;
       stall_q <= accept || ring_slot_q || halt;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_done <= 1'b0;
+      halt_q <= 1'b0;
+    end else begin
+      mem_done <= ring_slot_q;
       halt_q <= halt;
     end
   end
@@ -389,12 +396,14 @@ module dpd_sequencer
         previous_row <= NO_ROW;
       end else if (issue) begin
         previous_row <= row;
-        if (rst_n) begin
-          assert (row != NO_ROW) else $error("lane %0d: slot past the end of its stream", lane);
-          assert (row != previous_row) else $error("lane %0d: row %0d issued in consecutive slots", lane, row);
-        end
       end
     end
+
+    // the verdicts wait for the next edge, because a reset held from power-up shows on rst_n only after the first edge
+    assert property (@(posedge run_clk) disable iff (!rst_n) issue && row == NO_ROW |=> 1'b0)
+      else $error("lane %0d: slot past the end of its stream", lane);
+    assert property (@(posedge run_clk) disable iff (!rst_n) issue && row == previous_row |=> 1'b0)
+      else $error("lane %0d: row %0d issued in consecutive slots", lane, $past(row));
   end
 
   // coefficient write-out: read at c, lane read register at c + 3, weight at c + 4
