@@ -10,3 +10,4 @@ OPENROAD = openroad -no_splash -no_init -exit -threads $(THREADS)
 SIGNOFF = signoff
 
 include tools/equiv.mk
+include tools/sim4.mk
