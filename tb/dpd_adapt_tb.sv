@@ -128,6 +128,7 @@ module dpd_adapt_tb;
   logic [7:0] expected_flags [0:MAX_CHECKPOINTS-1];
   logic [47:0] expected_banks [0:MAX_CHECKPOINTS*WORDS-1];
   logic [71:0] bin_history [0:1023];
+  logic [71:0] bin_steps [0:BLOCK-1];
   logic [63:0] bank_history [0:8191];
 
   // bank layout at the design's lane count
@@ -512,6 +513,7 @@ module dpd_adapt_tb;
       $readmemh($sformatf("%s_banks%0d.hex", prefix, lanes), expected_banks);
     end
     if (test == "borrow") $readmemh({prefix, "_bin_history.hex"}, bin_history);
+    if (test == "bins") $readmemh({prefix, "_steps.hex"}, bin_steps);
     if (test == "borrow" || test == "halt") $readmemh($sformatf("%s_bank_history%0d.hex", prefix, lanes), bank_history);
   endtask
 
@@ -638,6 +640,28 @@ module dpd_adapt_tb;
         fail($sformatf("bin %0d is %h (count %0d), expected %h (count %0d)", index, word, word[11:0],
                        expected_bins[checkpoint * BINS + index], expected_bins[checkpoint * BINS + index][11:0]));
       end
+    end
+  endtask
+
+  // number of leading pairs of a block that turn a checkpoint into the bins read, or -1
+  task automatic match_bin_steps(input int checkpoint, output int pairs);
+    logic [63:0] seen [BINS];
+    logic [63:0] expected [BINS];
+    int differ;
+    differ = 0;
+    for (int index = 0; index < BINS; index++) begin
+      read_word(bin_address(index), seen[index]);
+      expected[index] = expected_bins[checkpoint * BINS + index];
+      if (seen[index] !== expected[index]) differ++;
+    end
+    pairs = differ == 0 ? 0 : -1;
+    for (int pair = 0; pair < BLOCK && pairs < 0; pair++) begin
+      int index;
+      index = int'(bin_steps[pair][71:64]);
+      if (seen[index] !== expected[index]) differ--;
+      expected[index] = bin_steps[pair][63:0];
+      if (seen[index] !== expected[index]) differ++;
+      if (differ == 0) pairs = pair + 1;
     end
   endtask
 
@@ -850,15 +874,17 @@ module dpd_adapt_tb;
         end
         while (core_cycle < capture_end + 10) @(negedge core_clk);
 
-        // bin memory and capture buffers while binning
+        // bin memory and capture buffers while binning. The reference buffer is read most, because binning
+        // uses each reference word in two cycles and a borrowed read between them must not replace it.
         while (core_cycle < binning_end + 80) begin
           int index;
           index = random_below(BINS);
           read_word(bin_address(index), value);
           bin_reads++;
           if (!in_bin_history(index, value)) fail($sformatf("bin %0d read %h during binning, a value it never held", index, value));
+          check_buffer(1'b0, 0, random_below(BLOCK));
           check_buffer(random_below(2), 0, random_below(BLOCK));
-          buffer_reads++;
+          buffer_reads += 2;
         end
       end
     join
@@ -939,12 +965,111 @@ module dpd_adapt_tb;
     end
   endtask
 
+  // a bin that no sample of a block falls into
+  function automatic int unused_bin(int block);
+    bit used [BINS];
+    for (int n = 0; n < BLOCK; n++) begin
+      logic signed [15:0] real_part;
+      logic signed [15:0] imag_part;
+      longint power;
+      {real_part, imag_part} = stimulus[block * 2 * BLOCK + n];
+      power = longint'(real_part) * real_part + longint'(imag_part) * imag_part;
+      if (power > (64'sd1 << 30) - 1) power = (64'sd1 << 30) - 1;
+      used[int'(power >> 24)] = 1'b1;
+    end
+    for (int index = BINS - 1; index >= 0; index--) if (!used[index]) return index;
+    return -1;
+  endfunction
+
+  // one aborted block whose capture ends near a bin write, with reference word 0 sent lead core cycles
+  // before the first core edge after the write's ring slot
+  task automatic bin_write_at_capture_end(input int lead, input int bin, input logic [63:0] word, output logic [2:0] response);
+    int unsigned id;
+    longint target_slot;
+    longint first_edge;
+    logic [31:0] data;
+    logic [31:0] status;
+
+    // a read of another bin first, so that no address of an earlier access matches the write's
+    read_register(bin_address((bin + 1) % BINS), data);
+    start_block(START);
+    write_register(bin_address(bin) | 12'h1, word[63:32]);
+    @(posedge ring_clk);
+    #1;
+    target_slot = ring_cycle + 110;
+    first_edge = longint'($floor((ring_edge_time[ring_cycle] + real'(target_slot - ring_cycle) * ring_period) / core_period + 0.5)) + 1;
+    fork
+      begin
+        while (core_cycle < first_edge - lead - 2) @(negedge core_clk);
+        drive_block(0, 0, -1, 0, -1, 1'b0, 1'b0);
+        if (block_start_cycle != first_edge - lead) fail($sformatf("stream started at cycle %0d, aimed at %0d", block_start_cycle, first_edge - lead));
+      end
+      begin
+        packet_t packet;
+        longint slot;
+        longint answer_slot;
+        while (ring_cycle < target_slot - 1) begin
+          @(posedge ring_clk);
+          #1;
+        end
+        packet = '{WRITE, {NODE, bin_address(bin)}, word[31:0]};
+        send(packet, 1'b1, id);
+        wait_sent(id, slot);
+        if (slot != target_slot) fail($sformatf("bin write sent in slot %0d, aimed at %0d", slot, target_slot));
+        wait_response(packet.addr, 300, response, data, answer_slot);
+        if (response !== OK && response !== BUSY) fail($sformatf("bin write at the capture end answered %b", response));
+      end
+    join
+    write_register(COMMAND, ABORT);
+    read_status(status);
+    if (status[2:0] !== 3'd0 || status[ABORTED_BIT] !== 1'b1) fail($sformatf("status %h after abort", status));
+    write_register(COMMAND, CLEAR_STATUS);
+  endtask
+
+  task automatic probe_capture_end(input int lead, input int bin, inout logic [63:0] held, output logic [2:0] response);
+    logic [63:0] word;
+    logic [63:0] value;
+    word = {8'hB0, 24'(lead), random_word()};
+    bin_write_at_capture_end(lead, bin, word, response);
+    if (response === OK) held = word;
+    read_word(bin_address(bin), value);
+    if (value !== held) fail($sformatf("bin %0d reads %h after a write at lead %0d answered %b, expected %h", bin, value, lead, response, held));
+  endtask
+
   task automatic run_busy();
     logic [31:0] status;
     logic [31:0] data;
     logic [63:0] value;
     logic [63:0] bin_value;
     int lane_word;
+
+    // bin writes around the end of capture, bisected down to the last cycle in which one is still taken.
+    // A taken write must land whole at its address even though binning starts while it is performed.
+    begin
+      int bin;
+      int low;
+      int high;
+      logic [63:0] held;
+      logic [2:0] response;
+      bin = unused_bin(0);
+      if (bin < 0) fail("every bin is used by the block, none is left for the writes");
+      held = 64'h0;
+      low = 200;
+      high = 300;
+      write_register(OBS_DELAY, 32'd0);
+      probe_capture_end(low, bin, held, response);
+      if (response !== OK) fail($sformatf("bin write aimed at lead %0d, well inside capture, answered %b", low, response));
+      probe_capture_end(high, bin, held, response);
+      if (response !== BUSY) fail($sformatf("bin write aimed at lead %0d, well inside binning, answered %b", high, response));
+      while (high - low > 1) begin
+        int lead;
+        lead = (low + high) / 2;
+        probe_capture_end(lead, bin, held, response);
+        if (response === OK) low = lead;
+        else high = lead;
+      end
+      $display("bin writes at the end of capture taken up to lead %0d", low);
+    end
     write_register(OBS_DELAY, 32'd200);
     start_block(START);
     fork
@@ -1416,6 +1541,8 @@ module dpd_adapt_tb;
 
     // the next block starts from cleared bins and an initialized factor; register writes wait for the next start
     write_register(OBS_DELAY, 32'd100);
+    write_register(LAMBDA, 32'h0000_C000);
+    write_register(D_INIT, 32'h0010_0000);
     foreign_traffic = 1'b1;
     start_block(START);
     drive_block(2, 100, -1, 0, -1, 1'b0, 1'b0);
@@ -1532,6 +1659,23 @@ module dpd_adapt_tb;
     write_register(OBS_DELAY, 32'd5);
     binning_only_block(0, 5, 4);
     check_bins(0, 0, BINS - 1);
+    expect_no_coefficients("after aborted blocks");
+
+    // the ramp once more, aborted in mid-binning, after which every pair is counted whole or not at all
+    write_register(OBS_DELAY, 32'd0);
+    start_block(START);
+    drive_block(0, 0, -1, 0, -1, 1'b0, 1'b0);
+    wait_phase(2, 10, status);
+    write_register(COMMAND, ABORT);
+    read_status(status);
+    if (status[2:0] !== 3'd0 || status[ABORTED_BIT] !== 1'b1) fail($sformatf("status %h after abort in binning", status));
+    begin
+      int pairs;
+      match_bin_steps(0, pairs);
+      $display("abort in binning left %0d pairs counted", pairs);
+      if (pairs < 0) fail("bins after an abort in binning are not those of any number of whole pairs");
+      else if (pairs == 0 || pairs == BLOCK) fail($sformatf("abort landed with %0d pairs counted, not in mid-binning", pairs));
+    end
     expect_no_coefficients("after aborted blocks");
   endtask
 
