@@ -30,9 +30,12 @@ module dpd_lane_inner
   logic signed [28:0] product_a_low;
   logic signed [28:0] product_b_high;
   logic signed [28:0] product_b_low;
-  logic signed [36:0] product_a;
-  logic signed [36:0] product_b;
+  logic signed [36:0] high_a;
+  logic signed [36:0] low_a;
+  logic signed [36:0] high_b;
+  logic signed [36:0] low_b;
   logic signed [36:0] complex_value;
+  logic subtract;
 
   always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -52,13 +55,16 @@ module dpd_lane_inner
     product_a_low <= $signed(word_q[39:20]) * $signed({1'b0, term_re[7:0]});
     product_b_high <= $signed(word_q[19:0]) * $signed(term_im[15:8]);
     product_b_low <= $signed(word_q[19:0]) * $signed({1'b0, term_im[7:0]});
-    if (stage_valid[1]) complex_value <= product_a - product_b;
-    else complex_value <= product_a + product_b;
+    complex_value <= high_a + low_a + high_b + low_b + 37'({subtract, 1'b0});
   end
 
-  // each product is registered in two halves of the term and added in the complex sum
-  assign product_a = (37'(product_a_high) <<< 8) + 37'(product_a_low);
-  assign product_b = (37'(product_b_high) <<< 8) + 37'(product_b_low);
+  // the real part subtracts the ii product: both of its halves are inverted and 2 is added,
+  // so the four halves meet in one carry-save sum instead of two carry chains and a multiplexer
+  assign subtract = stage_valid[1];
+  assign high_a = 37'(product_a_high) <<< 8;
+  assign low_a = 37'(product_a_low);
+  assign high_b = (37'(product_b_high) <<< 8) ^ {37{subtract}};
+  assign low_b = 37'(product_b_low) ^ {37{subtract}};
 
   // rounded product added to its column: real part three cycles after the word is written, imaginary four
   logic signed [29:0] accumulator_re [TERMS];
