@@ -17,21 +17,24 @@ Block overview
 --------------
 
 A block starts when the ring writes the start command. The engine then runs
-these phases, and the phase is visible in the status register.
+these phases, and the phase is visible in the status register. The cycle
+counts are those of the status register at LANES = 2 with no stall, counted
+from the cycle that takes reference word 0.
 
 =========== ============================================================ ===================
 phase       work                                                         cycles
 =========== ============================================================ ===================
-capture     256 reference and 256 observation samples into the buffers   256 + obs_delay
-binning     power bins of all 256 sample pairs, one pair per 2 cycles    512 + 10
+capture     256 reference and 256 observation samples into the buffers   258 + obs_delay
+binning     power bins of all 256 sample pairs, one pair per 2 cycles    525
 prologue    delay line filled, one pass over the banks for the first     430
             inner products, or the initialization pass
 update      251 inverse QR-RLS updates (samples 5 to 255)                251 x 198
-coefficient 18 weights narrowed to Q2.14 on the coefficient port         18 + 4
+coefficient 18 weights narrowed to Q2.14 on the coefficient port         23
 =========== ============================================================ ===================
 
-A block takes about 50,940 cycles (0.36 ms) at ``obs_delay`` = 0 and
-LANES = 2. The factor, diagonal and weights are kept from block to block,
+With LANES = 2 and no stall, coefficient 0 leaves exactly
+50,916 + ``obs_delay`` cycles after reference word 0, and a block takes
+0.36 ms. The factor, diagonal and weights are kept from block to block,
 so the fit improves over blocks. The bins accumulate until the ring clears
 them.
 

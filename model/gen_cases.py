@@ -14,6 +14,7 @@ LAMBDA = 0xFD71
 D_INIT = 0x0040_0000
 RESET_LAMBDA = 0xC000
 RESET_D_INIT = 0x0010_0000
+LOWEST_LAMBDA = 0x8000
 LANE_COUNTS = (1, 2, 3)
 
 
@@ -201,6 +202,23 @@ def loud_tail_block(stream):
 
 def two_tone_block(stream):
     return stream.block_from(tone_values(0.45, 0.05) + tone_values(0.45, -0.11, 1.0))
+
+
+def slow_tone_values():
+    """A slow real tone, which leaves the factor badly conditioned, with six alternating imaginary samples."""
+    values = tone_values(0.45, 0.01) + tone_values(0.45, -0.01)
+    values[200:206] = 0.99j * np.array([1, -1, 1, -1, 1, -1])
+    return values
+
+
+def imaginary_limits(trace):
+    """Parts g_j.im and e.im of a block that sit at the negative limit of 24 bits."""
+    limit = -(1 << 23)
+    hits = 0
+    for step in trace:
+        hits += sum(1 for g in step["g"] if g[1] == limit)
+        hits += step["error"][1] == limit
+    return hits
 
 
 def bank_histories(engine, reference, observation, lam, d_init, initialize):
@@ -427,6 +445,16 @@ def make_reset_core():
     trace = engine.adapt_block(reference, observation, RESET_LAMBDA, RESET_D_INIT, True)
     assert first_update_ties(reference, RESET_D_INIT) > 0
     assert weight_ties(trace) > 0
+    case.check_coefficients(engine)
+    case.check_bins(engine)
+
+    # a fourth block from that factor at the lambda of 0.5 written during the third, where the imaginary
+    # part of g reaches its negative limit in several updates
+    reference, observation = stream.block_from(slow_tone_values())
+    case.add_block(reference, observation)
+    engine.bin_block(reference, observation)
+    trace = engine.adapt_block(reference, observation, LOWEST_LAMBDA, 1, False)
+    assert imaginary_limits(trace) > 0
     case.check_coefficients(engine)
     case.check_bins(engine)
     return case

@@ -46,6 +46,8 @@ module dpd_adapt_tb;
   localparam int MAX_BLOCKS = 4;
   localparam int MAX_CHECKPOINTS = 4;
   localparam int RESET_RING_CYCLES = 8;
+  localparam int FIRST_COEFFICIENT = 50916;
+  localparam int PHASE_MARGIN = 12;
 
   typedef struct packed {
     logic [2:0] cmd;
@@ -353,6 +355,8 @@ module dpd_adapt_tb;
   int unsigned transfers_done = 0;
   logic [2:0] result_cmd [0:63];
   logic [31:0] result_data [0:63];
+  longint result_sent [0:63];
+  longint result_answered [0:63];
 
   initial begin
     forever begin
@@ -362,11 +366,13 @@ module dpd_adapt_tb;
         int unsigned id;
         longint request_slot;
         longint answer_slot;
+        longint sent_cycle;
         logic [2:0] response;
         logic [31:0] data;
         transfer = transfer_queue.pop_front();
         send(transfer.packet, 1'b0, id);
         wait_sent(id, request_slot);
+        sent_cycle = core_cycle;
         wait_response(transfer.packet.addr, 300, response, data, answer_slot);
         if (response === NONE) begin
           fail($sformatf("no response to cmd %b addr %h", transfer.packet.cmd, transfer.packet.addr));
@@ -379,12 +385,16 @@ module dpd_adapt_tb;
         transfers_done++;
         result_cmd[transfers_done % 64] = response;
         result_data[transfers_done % 64] = data;
+        result_sent[transfers_done % 64] = sent_cycle;
+        result_answered[transfers_done % 64] = core_cycle;
       end
     end
   end
 
-  task automatic transfer(input logic [2:0] cmd, input logic [11:0] local_address, input logic [31:0] data,
-                          input logic [2:0] expected, output logic [2:0] response, output logic [31:0] response_data);
+  // the core cycles at which the request left and the response arrived bracket the access in the core
+  task automatic dated_transfer(input logic [2:0] cmd, input logic [11:0] local_address, input logic [31:0] data,
+                                input logic [2:0] expected, output logic [2:0] response, output logic [31:0] response_data,
+                                output longint sent, output longint answered);
     int unsigned ticket;
     transfer_queue.push_back('{'{cmd, {NODE, local_address}, data}, expected});
     transfers_queued++;
@@ -392,6 +402,15 @@ module dpd_adapt_tb;
     while (transfers_done < ticket) @(negedge ring_clk);
     response = result_cmd[ticket % 64];
     response_data = result_data[ticket % 64];
+    sent = result_sent[ticket % 64];
+    answered = result_answered[ticket % 64];
+  endtask
+
+  task automatic transfer(input logic [2:0] cmd, input logic [11:0] local_address, input logic [31:0] data,
+                          input logic [2:0] expected, output logic [2:0] response, output logic [31:0] response_data);
+    longint sent;
+    longint answered;
+    dated_transfer(cmd, local_address, data, expected, response, response_data, sent, answered);
   endtask
 
   task automatic ring_access(input logic [2:0] cmd, input logic [11:0] local_address, input logic [31:0] data,
@@ -632,6 +651,83 @@ module dpd_adapt_tb;
     wait_phase(0, polls, status);
   endtask
 
+  // block timing, for blocks without a stall
+  int polled_phase [$];
+  longint polled_sent [$];
+  longint polled_answered [$];
+
+  task automatic poll_phases(input int until_phase);
+    for (int k = 0; k < 4000; k++) begin
+      logic [2:0] response;
+      logic [31:0] status;
+      longint sent;
+      longint answered;
+      dated_transfer(READ, STATUS, 32'h0, OK, response, status, sent, answered);
+      polled_phase.push_back(int'(status[2:0]));
+      polled_sent.push_back(sent);
+      polled_answered.push_back(answered);
+      if (status[2:0] == 3'(until_phase)) return;
+    end
+    fail($sformatf("phase %0d not reached in 4000 polls", until_phase));
+  endtask
+
+  task automatic check_block_timing(input int delay);
+    longint length;
+    if (seen_cycle.size() != 0) begin
+      length = seen_cycle[0] - block_start_cycle;
+      $display("coefficient 0 left %0d cycles after reference word 0 at obs_delay %0d", length, delay);
+      if (lanes == 2 && length != FIRST_COEFFICIENT + delay) begin
+        fail($sformatf("coefficient 0 left %0d cycles after reference word 0, expected %0d", length, FIRST_COEFFICIENT + delay));
+      end
+    end
+  endtask
+
+  // Each STATUS read is dated only to its ring transfer, so a phase is accepted if the phase table puts it
+  // anywhere in that span. The table's figures are whole phases of work, and the margin covers the few
+  // cycles by which the register's boundaries differ from their sums.
+  task automatic check_phases(input int delay);
+    longint phase_end [6];
+    int count [6];
+    int previous;
+    phase_end[0] = -64'sd1 <<< 40;
+    phase_end[1] = BLOCK + delay;
+    phase_end[2] = phase_end[1] + 527;
+    phase_end[3] = phase_end[2] + 430;
+    phase_end[4] = phase_end[3] + (BLOCK - 5) * 198 + 8;
+    phase_end[5] = phase_end[4] + 23;
+    foreach (count[p]) count[p] = 0;
+    previous = 1;
+    if (lanes == 2) begin
+      foreach (polled_phase[k]) begin
+        int phase;
+        longint first;
+        longint last;
+        longint low;
+        longint high;
+        phase = polled_phase[k];
+        first = polled_sent[k] - block_start_cycle - PHASE_MARGIN;
+        last = polled_answered[k] - block_start_cycle + PHASE_MARGIN;
+        low = phase == 0 ? phase_end[5] : phase_end[phase - 1];
+        high = phase == 0 || phase > 5 ? 64'sd1 <<< 40 : phase_end[phase];
+        if (phase > 5 || first >= high || last < low) begin
+          fail($sformatf("phase %0d read between cycles %0d and %0d after reference word 0, the table gives it %0d to %0d",
+                         phase, first + PHASE_MARGIN, last - PHASE_MARGIN, low, high));
+        end else if (previous == 0 || (phase != 0 && phase < previous)) begin
+          fail($sformatf("phase %0d read after phase %0d", phase, previous));
+        end else begin
+          count[phase]++;
+        end
+        previous = phase;
+      end
+      $display("phases read: capture %0d, binning %0d, prologue %0d, update %0d, coefficients %0d, idle %0d",
+               count[1], count[2], count[3], count[4], count[5], count[0]);
+      if (count[1] == 0 || count[2] == 0 || count[3] == 0 || count[4] == 0 || count[0] == 0) fail("a phase of the block was never read");
+    end
+    polled_phase.delete();
+    polled_sent.delete();
+    polled_answered.delete();
+  endtask
+
   task automatic check_bins(input int checkpoint, input int first, input int last);
     for (int index = first; index <= last; index++) begin
       logic [63:0] word;
@@ -818,12 +914,17 @@ module dpd_adapt_tb;
     foreign_traffic = 1'b1;
     for (int block = 0; block < 2; block++) begin
       start_block(START);
-      drive_block(block, 0, -1, 0, -1, 1'b0, 1'b0);
-      if (block == 0) begin
-        wait_phase(4, 40, status);
-        write_register(LAMBDA, 32'h0000_FE00);
-      end
+      fork
+        drive_block(block, 0, -1, 0, -1, 1'b0, 1'b0);
+        begin
+          poll_phases(4);
+          if (block == 0) write_register(LAMBDA, 32'h0000_FE00);
+          poll_phases(0);
+        end
+      join
       wait_coefficients(TERMS, 60000);
+      check_block_timing(0);
+      check_phases(0);
       check_coefficients(block);
     end
     read_status(status);
@@ -1190,11 +1291,15 @@ module dpd_adapt_tb;
     // first block measures the block length
     write_register(OBS_DELAY, 32'd255);
     start_block(START);
-    drive_block(0, 255, -1, 0, -1, 1'b0, 1'b1);
+    fork
+      drive_block(0, 255, -1, 0, -1, 1'b0, 1'b1);
+      poll_phases(0);
+    join
     wait_coefficients(TERMS, 60000);
     block_length = seen_cycle[0] - block_start_cycle;
+    check_block_timing(255);
+    check_phases(255);
     check_coefficients(0);
-    $display("first coefficient %0d cycles after reference word 0", block_length);
 
     // second block, initialized again, halted once in mid-update and once near the middle of its write-out
     start_block(START | INITIALIZE);
@@ -1551,11 +1656,22 @@ module dpd_adapt_tb;
     write_register(D_INIT, 32'h0000_0001);
     write_register(OBS_DELAY, 32'd3);
     wait_coefficients(TERMS, 60000);
+    check_block_timing(100);
     check_coefficients(0);
     check_register(STATUS, 32'h010, '1);
     check_register(BLOCKS, 32'h1, '1);
     check_register(LAMBDA, 32'h0000_8000, '1);
     check_bins(0, 0, BINS - 1);
+
+    // the writes take effect here: lambda 0.5 and obs_delay 3, from the factor of the last block
+    start_block(START);
+    drive_block(3, 3, -1, 0, -1, 1'b0, 1'b0);
+    wait_coefficients(TERMS, 60000);
+    check_block_timing(3);
+    check_coefficients(1);
+    check_register(STATUS, 32'h010, '1);
+    check_register(BLOCKS, 32'h2, '1);
+    check_bins(1, 0, BINS - 1);
     foreign_traffic = 1'b0;
   endtask
 
