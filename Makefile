@@ -12,8 +12,13 @@ NETLIST = $(BUILD)/synth/$(DESIGN).v
 FLOORPLAN_DEF = $(BUILD)/2_1_floorplan.def
 PDN_DEF = $(BUILD)/2_2_pdn.def
 PLACE_DEF = $(BUILD)/3_place.def
+CTS_DEF = $(BUILD)/4_cts.def
+ROUTE_DEF = $(BUILD)/5_route.def
+FINAL_DEF = $(BUILD)/6_final.def
+FINAL_GDS = $(BUILD)/6_final.gds
 
 .PHONY: bench ci synth floorplan place equiv early check-floorplan check-floorplan-selftest flow-check flow-ci images FORCE
+.PHONY: cts route final gds views check-clock-tree check-clock-tree-selftest
 .DELETE_ON_ERROR:
 
 # a stage runs again only when the content of its inputs changes: each stamp holds their sums and
@@ -103,6 +108,104 @@ ci: bench
 	$(MAKE) flow-ci
 
 # layout pictures
-images: $(PLACE_DEF)
+images: $(PLACE_DEF) runs/layout.png
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PLACE_DEF) IMAGE_FILE=$(BUILD)/3_place.png \
 		$(OPENROAD) -gui scripts/layout_image.tcl > $(BUILD)/image.log 2>&1
+
+runs/layout.png: $(FINAL_GDS) scripts/layout_picture.py
+	@mkdir -p $(@D)
+	$(LAYOUT_PYTHON) scripts/layout_picture.py --gds $(FINAL_GDS) --layers $(PLATFORM)/sg13g2.lyp --out $@
+
+# clock trees and timing repair
+cts: $(CTS_DEF)
+
+$(BUILD)/4_cts.sha256: $(PLACE_DEF) flow/setup.tcl flow/cts.tcl constraints/func.sdc tools/flow.mk FORCE
+	$(call stamp,$(PNR))
+
+$(CTS_DEF): $(BUILD)/4_cts.sha256
+	$(PNR) -log $(BUILD)/4_cts.log flow/cts.tcl > /dev/null || { tail -30 $(BUILD)/4_cts.log; exit 1; }
+	@grep "^trunk:\|^buffer tree:" $(BUILD)/4_cts.log
+	@grep "^worst slack\|^tns" $(BUILD)/4_cts.log | tail -4
+
+# global and detailed routing, antennas and fill
+route: $(ROUTE_DEF)
+
+$(BUILD)/5_route.sha256: $(CTS_DEF) flow/setup.tcl flow/route.tcl constraints/func.sdc tools/flow.mk FORCE
+	$(call stamp,$(PNR))
+
+$(ROUTE_DEF): $(BUILD)/5_route.sha256
+	$(PNR) -log $(BUILD)/5_route.log flow/route.tcl > /dev/null || { tail -30 $(BUILD)/5_route.log; exit 1; }
+	@grep "^worst slack\|^tns" $(BUILD)/5_route.log | tail -4
+
+# final layout, netlist, parasitics and constraints
+final: $(FINAL_DEF)
+
+$(BUILD)/6_final.sha256: $(ROUTE_DEF) flow/setup.tcl flow/final.tcl constraints/func.sdc tools/flow.mk FORCE
+	$(call stamp,$(PNR))
+
+$(FINAL_DEF): $(BUILD)/6_final.sha256
+	$(PNR) -log $(BUILD)/6_final.log flow/final.tcl > /dev/null || { tail -30 $(BUILD)/6_final.log; exit 1; }
+	@grep "^worst slack\|^tns" $(BUILD)/6_final.log | tail -4
+
+# GDS: the kit's cell and SRAM layouts merged into the routed DEF
+PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+gds: $(FINAL_GDS)
+
+$(BUILD)/6_final_gds.sha256: $(FINAL_DEF) flow/gds.py FORCE
+	$(call stamp,$(LAYOUT_PYTHON))
+
+$(FINAL_GDS): $(BUILD)/6_final_gds.sha256
+	$(LAYOUT_PYTHON) flow/gds.py --def $(FINAL_DEF) --top $(DESIGN) --map $(PLATFORM)/sg13g2.map \
+		--lef $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAMS:%=$(SRAM_KIT)/lef/%.lef) \
+		--gds $(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAMS:%=$(SRAM_KIT)/gds/%.gds) \
+		--out $@ > $(BUILD)/6_final_gds.log 2>&1 || { tail -30 $(BUILD)/6_final_gds.log; exit 1; }
+	@tail -1 $(BUILD)/6_final_gds.log
+
+# insertion delay and skew of the routed clock trees at the slow corner, against the specification's limits
+CLOCK_INSERTION_LIMIT = 2.7
+CLOCK_SKEW_LIMIT = 0.6
+
+check-clock-tree: $(FINAL_DEF)
+	CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(BUILD)/6_final.spef \
+		CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+		$(OPENROAD) -log $(BUILD)/check_clock_tree.log scripts/check_clock_tree.tcl > /dev/null; \
+		status=$$?; grep "^clock tree check" $(BUILD)/check_clock_tree.log; \
+		test $$status -eq 0 && grep -q "^clock tree check: PASS" $(BUILD)/check_clock_tree.log
+
+# each case tightens one limit below what the layout meets, and the check must refuse it for that reason
+check-clock-tree-selftest: $(FINAL_DEF)
+	@for case in insertion:1.0:$(CLOCK_SKEW_LIMIT) skew:$(CLOCK_INSERTION_LIMIT):0.1; do \
+		set -- $$(echo $$case | tr : ' '); \
+		log=$(BUILD)/selftest_clock_$$1.log; \
+		if CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(BUILD)/6_final.spef CLOCK_INSERTION_LIMIT=$$2 CLOCK_SKEW_LIMIT=$$3 \
+			$(OPENROAD) -log $$log scripts/check_clock_tree.tcl > /dev/null; then \
+			echo "$$1: the check passed a limit that the layout misses"; exit 1; \
+		fi; \
+		grep -q "FAIL core_clk $$1" $$log || { echo "$$1: the check failed without 'FAIL core_clk $$1'"; exit 1; }; \
+		echo "$$1: refused as expected ($$(grep -m1 'FAIL core_clk' $$log | sed 's/^clock tree check: //'))"; \
+	done
+
+# hand-off views: abstract, timing models at both corners, netlist, parasitics, constraints and GDS
+# the models are written without the SDC's driving cell, which would be counted into every arc
+VIEWS = $(BUILD)/views
+
+views: $(VIEWS)/$(DESIGN).lef
+
+$(VIEWS)/views.sha256: $(FINAL_DEF) $(FINAL_GDS) flow/setup.tcl flow/views.tcl constraints/func.sdc tools/flow.mk FORCE
+	$(call stamp,$(PNR))
+
+$(VIEWS)/$(DESIGN).lef: $(VIEWS)/views.sha256
+	grep -v "^set_driving_cell" constraints/func.sdc > $(VIEWS)/undriven.sdc
+	for view in lef slow fast; do \
+		VIEW=$$view $(PNR) -log $(VIEWS)/$$view.log flow/views.tcl > /dev/null || { tail -30 $(VIEWS)/$$view.log; exit 1; }; \
+	done
+	cp $(BUILD)/6_final.v $(VIEWS)/$(DESIGN).v
+	cp $(BUILD)/6_final.spef $(VIEWS)/$(DESIGN).spef
+	cp $(BUILD)/6_final.sdc $(VIEWS)/$(DESIGN).sdc
+	cp $(FINAL_GDS) $(VIEWS)/$(DESIGN).gds
+	@ls $(VIEWS)
+

@@ -10,19 +10,26 @@ set sram_kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set macros {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
 set site CoreSite
 
-# corners
-define_corners slow fast
+# corners, both unless a session has named one
+if {![info exists corners]} {
+    set corners {slow fast}
+}
+set cell_corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
+set sram_corners {slow slow_1p08V_125C fast fast_1p32V_m55C}
+define_corners {*}$corners
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach corner $corners {
+    read_liberty -corner $corner $platform/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
+}
 
 # SRAM views from the SRAM kit, because the platform's copies of the 256x48 and 64x64 Liberty give
 # A_DOUT a max_capacitance of 6.4e-14 pF and differ from the kit's in that line alone
 foreach macro $macros {
     read_lef $sram_kit/lef/$macro.lef
-    read_liberty -corner slow $sram_kit/lib/${macro}_slow_1p08V_125C.lib
-    read_liberty -corner fast $sram_kit/lib/${macro}_fast_1p32V_m55C.lib
+    foreach corner $corners {
+        read_liberty -corner $corner $sram_kit/lib/${macro}_[dict get $sram_corners $corner].lib
+    }
 }
 
 # wires, whose values are set once a design is read
@@ -64,3 +71,17 @@ set ring_chains 1
 
 # placement
 set place_density 0.62
+
+# clock tree
+set trunk_cell sg13g2_buf_16
+set trunk_spacing 400.0
+set clock_skew_bound 0.3
+set clock_cluster_size 8
+set hold_margin 0.1
+
+# routing
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_slack_floor -0.1
+set diode_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extraction_rules $platform/rcx_patterns.rules
