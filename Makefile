@@ -17,7 +17,7 @@ ROUTE_DEF = $(BUILD)/5_route.def
 FINAL_DEF = $(BUILD)/6_final.def
 FINAL_GDS = $(BUILD)/6_final.gds
 
-.PHONY: bench ci synth floorplan place equiv early check-floorplan check-floorplan-selftest flow-check flow-ci images FORCE
+.PHONY: signoff bench ci synth floorplan place equiv early check-floorplan check-floorplan-selftest flow-check flow-ci images FORCE
 .PHONY: cts route final gds views check-clock-tree check-clock-tree-selftest
 .DELETE_ON_ERROR:
 
@@ -209,3 +209,12 @@ $(VIEWS)/$(DESIGN).lef: $(VIEWS)/views.sha256
 	cp $(FINAL_GDS) $(VIEWS)/$(DESIGN).gds
 	@ls $(VIEWS)
 
+# the whole sign-off from a clean checkout: layout to GDS and views, the sign-off command, then the
+# project's own checks (floorplan and scan, clock tree, four-state and scan shift simulations)
+OWN_CHECKS = check-floorplan check-floorplan-selftest check-clock-tree check-clock-tree-selftest \
+	sim4 sim4-netlist sim4-netlist-selftest scan-sim scan-sim-selftest equiv equiv-selftest
+
+signoff: gds views
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN); status=$$?; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
