@@ -14,7 +14,16 @@ run commit   stage reached     cells     WNS ns   TNS ns   hold ns  overflow  DR
 1   (04:00)  placement         87,340    +0.101   0        -0.376   0.0999    n/a   1,461,445       first_synthesis.rst
 2   e0393c2  placement         87,107    -0.317   -0.540   -0.301   0.0995    n/a   1,459,910       placement_inner_sum.rst
 3   fb75ab6  placement         86,934    +0.297   0        -0.360   0.0998    n/a   1,458,146       placement_inner_sum.rst
+4   f88aa61  routed, GDS       86,929    +0.565   0        +0.083   0         0     1,554,400       first_full_pass.rst
+5   f88aa61  sign-off          86,929    +0.503   0        +0.065   0         0     1,554,400       first_full_pass.rst
 === ======== ================= ========= ======== ======== ======== ========= ===== =============== =========================
 
 Run 1 was made on the RTL as it stood before its first commit, so its
-commit column gives the time instead.
+commit column gives the time instead. Runs 4 and 5 are timed with the tree
+built and parasitics extracted: run 4 by the flow, which has one RC set for
+both corners, and run 5 by the sign-off command with maximum RC at the slow
+corner and minimum RC at the fast one. Their overflow is global routing's,
+their DRC count the router's (run 4) and the DRC deck's (run 5), and their
+area the placed standard cells after the tree and repair. The RTL of runs 4
+and 5 is that of commit fb75ab6; later commits changed only the testbench,
+documents and flow files.
