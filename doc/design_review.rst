@@ -45,15 +45,19 @@ DR-8  medium   The first five updates of a block use Samples 0 to 4 only fill th
 DR-9  high     The south edge has no room for the    Observation buffer on the east edge,  Floorplan check in CI; placed
                ring, reset and scan pins.            about 470 um of the south edge for    design in runs/
                                                      the ring node and its pins.
-DR-10 medium   The lanes and the boundary cell       Only the lanes in the west band,      Placement density and congestion
-               overfill the west band.               boundary cell, sequencer and basis    maps in runs/
-                                                     generator east of them.
+DR-10 medium   The lanes and the boundary cell       Only the lanes in the west band,      Runs 3 to 5 in runs/: placement
+               overfill the west band.               boundary cell, sequencer and basis    picture, placement overflow and
+                                                     generator east of them.               global-route overflow (no map of
+                                                                                           the west band alone was recorded)
 DR-11 medium   Two lanes have 23 cycles for latency, The latency is itemized in the        ``test=workload`` prints
                not 24.                               specification.                        ``FIGURE update_cycles`` and fails
                                                                                            above 213
-DR-12 medium   A broadcast could reach its           Two register stages from source to    Assertions in the lane and the
-               multiplier in the fourth cycle.       lane input register, multiplier in    boundary cell
-                                                     the third cycle.
+DR-12 medium   A broadcast could reach its           Two register stages from source to    Structure: source, repeater and
+               multiplier in the fourth cycle.       lane input register, multiplier in    lane input registers in the
+                                                     the third cycle.                      boundary cell, basis generator and
+                                                                                           lane; assertions that each
+                                                                                           parameter is formed before its
+                                                                                           source register takes it
 ===== ======== ===================================== ===================================== ==================================
 
 Second review
