@@ -16,6 +16,7 @@ run commit   stage reached     cells     WNS ns   TNS ns   hold ns  overflow  DR
 3   fb75ab6  placement         86,934    +0.297   0        -0.360   0.0998    n/a   1,458,146       placement_inner_sum.rst
 4   f88aa61  routed, GDS       86,929    +0.565   0        +0.083   0         0     1,554,400       first_full_pass.rst
 5   f88aa61  sign-off          86,929    +0.503   0        +0.065   0         0     1,554,400       first_full_pass.rst
+6   a7284c2  sign-off, clean   86,929    +0.503   0        +0.065   0         0     1,554,400       signoff_clean.rst
 === ======== ================= ========= ======== ======== ======== ========= ===== =============== =========================
 
 Run 1 was made on the RTL as it stood before its first commit, so its
@@ -26,4 +27,6 @@ corner and minimum RC at the fast one. Their overflow is global routing's,
 their DRC count the router's (run 4) and the DRC deck's (run 5), and their
 area the placed standard cells after the tree and repair. The RTL of runs 4
 and 5 is that of commit fb75ab6; later commits changed only the testbench,
-documents and flow files.
+documents and flow files. Run 6 repeats run 5 from a clean checkout.
+``signoff.csv`` holds the main figures of run 6, written by the sign-off
+command's ``--record``.
