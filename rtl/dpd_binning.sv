@@ -202,12 +202,13 @@ module dpd_binning (
     whole = ($signed({{9{upper[23]}}, upper}) <<< 8) + $signed({{9{lower[23]}}, lower});
   endfunction
 
-  logic signed [23:0] upper [3];
-  logic signed [23:0] lower [3];
-  logic signed [23:0] first_upper_q [3];
-  logic signed [23:0] first_lower_q [3];
-  logic signed [23:0] second_upper_q [3];
-  logic signed [23:0] second_lower_q [3];
+  // packed, so that every register bit has one name in synthesis and in the RTL
+  logic [2:0][23:0] upper;
+  logic [2:0][23:0] lower;
+  logic [2:0][23:0] first_upper_q;
+  logic [2:0][23:0] first_lower_q;
+  logic [2:0][23:0] second_upper_q;
+  logic [2:0][23:0] second_lower_q;
 
   always_comb begin
     for (int index = 0; index < 3; index++) begin
