@@ -45,11 +45,7 @@ foreach lib [$db getLibs] {
         set row_site [$lib findSite $site]
     }
 }
-set site_width [ord::dbu_to_microns [$row_site getWidth]]
 set row_height [ord::dbu_to_microns [$row_site getHeight]]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {ceil(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $core_aspect / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.2f%%" \

@@ -58,8 +58,9 @@ set scan_twins {
 }
 
 # floorplan
-set core_utilization 0.53
-set core_aspect 1.5
+# outline frozen with the RTL: 53% of the scan netlist at 1.5:1
+set core_width 2225.28
+set core_height 1485.54
 set core_margin_x 10.08
 set core_margin_y 11.34
 set macro_halo 40.0

@@ -24,9 +24,6 @@ set core_width [expr {$core_right - $core_left}]
 set core_height [expr {$core_top - $core_bottom}]
 
 # utilization of the scan netlist before placement, read from the floorplan's component list
-if {$core_utilization != 0.53} {
-    fail "the flow sizes the core for [expr {100 * $core_utilization}]% rather than 53%"
-}
 set area 0.0
 set listed 0
 set floorplan [open $build_dir/2_1_floorplan.def]
