@@ -11,3 +11,4 @@ SIGNOFF = signoff
 
 include tools/equiv.mk
 include tools/sim4.mk
+include tools/unit.mk
