@@ -35,7 +35,7 @@ module datapath_tb;
   int block = 0;
 
   initial begin
-    if (!$value$plusargs("trace=%s", trace)) trace = "build/datapath/trace_L2";
+    if (!$value$plusargs("trace=%s", trace)) $fatal(1, "no +trace folder");
     if (!$value$plusargs("stalls=%d", stalls)) stalls = 0;
     if (!$value$plusargs("disrupt=%d", disrupt)) disrupt = 0;
     $readmemh({trace, "/ref.hex"}, ref_words);
@@ -211,7 +211,7 @@ module datapath_tb;
 
   // every pipeline write of a bank against the model
   for (genvar k = 0; k < LANES; k++) begin : g_check
-    always_ff @(posedge clk) begin
+    always @(posedge clk) begin
       if (rst_n && phase != PHASE_IDLE && g_lane[k].u_lane.bank_enable && g_lane[k].u_lane.bank_write && !g_lane[k].u_lane.ring_access) begin
         int snapshot;
         logic [47:0] expected;
@@ -236,7 +236,7 @@ module datapath_tb;
     return block * UPDATES + int'(sample) - FIRST_UPDATE;
   endfunction
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_n && !stall_q && (phase == PHASE_UPDATE || phase == PHASE_PROLOGUE)) begin
       if (u_boundary.age_valid[17]) begin
         int index;
@@ -264,7 +264,7 @@ module datapath_tb;
   end
 
   // D at each update start: the early columns are one update ahead
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_n && !stall_q && (update_start && sample != 8'(FIRST_UPDATE) || phase == PHASE_COEFFICIENTS && u_sequencer.count_q == 9'd0)) begin
       int previous;
       int index;
@@ -284,7 +284,7 @@ module datapath_tb;
   // weight stream
   int weights_seen = 0;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_n && weight_valid && !stall_q) begin
       checked_weights++;
       weights_seen <= weights_seen + 1;

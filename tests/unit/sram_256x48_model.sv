@@ -17,7 +17,7 @@ module sram_256x48 (
     dout = '0;
   end
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (men && wen) memory[addr] <= din;
     if (men && ren) dout <= memory[addr];
   end
