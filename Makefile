@@ -112,9 +112,10 @@ images: $(PLACE_DEF) runs/layout.png
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PLACE_DEF) IMAGE_FILE=$(BUILD)/3_place.png \
 		$(OPENROAD) -gui scripts/layout_image.tcl > $(BUILD)/image.log 2>&1
 
-runs/layout.png: $(FINAL_GDS) scripts/layout_picture.py
+runs/layout.png: $(FINAL_DEF) scripts/layout_picture.py
 	@mkdir -p $(@D)
-	$(LAYOUT_PYTHON) scripts/layout_picture.py --gds $(FINAL_GDS) --layers $(PLATFORM)/sg13g2.lyp --out $@
+	$(LAYOUT_PYTHON) scripts/layout_picture.py --def $(FINAL_DEF) \
+		--lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAMS:%=$(SRAM_KIT)/lef/%.lef) --out $@
 
 # clock trees and timing repair
 cts: $(CTS_DEF)
