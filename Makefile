@@ -18,7 +18,7 @@ FINAL_DEF = $(BUILD)/6_final.def
 FINAL_GDS = $(BUILD)/6_final.gds
 
 .PHONY: signoff bench ci synth floorplan place equiv early check-floorplan check-floorplan-selftest flow-check flow-ci images FORCE
-.PHONY: cts route final gds views check-clock-tree check-clock-tree-selftest
+.PHONY: cts route final gds views release-views check-clock-tree check-clock-tree-selftest
 .DELETE_ON_ERROR:
 
 # a stage runs again only when the content of its inputs changes: each stamp holds their sums and
@@ -100,11 +100,12 @@ early: $(PLACE_DEF)
 
 flow-ci: place equiv flow-check check-floorplan check-floorplan-selftest early
 
-# the test command of CI: function checks of sign-off, then the flow through placement
+# the test command of CI: function checks of sign-off, the unit testbenches, then the flow through placement
 bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 ci: bench
+	$(MAKE) unit unit-selftest
 	$(MAKE) flow-ci
 
 # layout pictures
@@ -196,7 +197,7 @@ VIEWS = $(BUILD)/views
 
 views: $(VIEWS)/$(DESIGN).lef
 
-$(VIEWS)/views.sha256: $(FINAL_DEF) $(FINAL_GDS) flow/setup.tcl flow/views.tcl constraints/func.sdc tools/flow.mk FORCE
+$(VIEWS)/views.sha256: $(FINAL_DEF) $(FINAL_GDS) flow/setup.tcl flow/views.tcl scripts/finish_view.py constraints/func.sdc tools/flow.mk FORCE
 	$(call stamp,$(PNR))
 
 $(VIEWS)/$(DESIGN).lef: $(VIEWS)/views.sha256
@@ -204,11 +205,21 @@ $(VIEWS)/$(DESIGN).lef: $(VIEWS)/views.sha256
 	for view in lef slow fast; do \
 		VIEW=$$view $(PNR) -log $(VIEWS)/$$view.log flow/views.tcl > /dev/null || { tail -30 $(VIEWS)/$$view.log; exit 1; }; \
 	done
+	python3 scripts/finish_view.py --target views --view $(VIEWS)/$(DESIGN).lef
+	python3 scripts/finish_view.py --target views --view $(VIEWS)/$(DESIGN)_slow.lib --lef $(VIEWS)/$(DESIGN).lef --corner slow_1p08V_125C
+	python3 scripts/finish_view.py --target views --view $(VIEWS)/$(DESIGN)_fast.lib --lef $(VIEWS)/$(DESIGN).lef --corner fast_1p32V_m40C
 	cp $(BUILD)/6_final.v $(VIEWS)/$(DESIGN).v
 	cp $(BUILD)/6_final.spef $(VIEWS)/$(DESIGN).spef
 	cp $(BUILD)/6_final.sdc $(VIEWS)/$(DESIGN).sdc
 	cp $(FINAL_GDS) $(VIEWS)/$(DESIGN).gds
 	@ls $(VIEWS)
+
+# the abstract and timing models as released, compared with the built ones by sign-off
+RELEASED_VIEWS = views/$(DESIGN).lef views/$(DESIGN)_slow.lib views/$(DESIGN)_fast.lib
+
+release-views: $(VIEWS)/$(DESIGN).lef
+	@mkdir -p views
+	cp $(RELEASED_VIEWS:views/%=$(VIEWS)/%) views/
 
 # the whole sign-off from a clean checkout: layout to GDS and views, the sign-off command, then the
 # project's own checks (floorplan and scan, clock tree, four-state and scan shift simulations)
