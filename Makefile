@@ -191,6 +191,18 @@ check-clock-tree-selftest: $(FINAL_DEF)
 		echo "$$1: refused as expected ($$(grep -m1 'FAIL core_clk' $$log | sed 's/^clock tree check: //'))"; \
 	done
 
+# layer density over the die against the kit's global and window limits
+# a layer below the kit's minimum is listed for the top's fill and does not fail the target, because
+# the block carries no fill. TopMetal2 may be empty because it belongs to the chip.
+.PHONY: check-density check-density-selftest
+
+check-density: $(FINAL_GDS)
+	$(LAYOUT_PYTHON) scripts/layout_density.py --gds $(FINAL_GDS) --top $(DESIGN) --allow-empty TopMetal2 \
+		--report $(BUILD)/density.txt
+
+check-density-selftest: $(FINAL_GDS)
+	$(LAYOUT_PYTHON) scripts/layout_density.py --selftest --gds $(FINAL_GDS) --top $(DESIGN) --work build/density
+
 # hand-off views: abstract, timing models at both corners, netlist, parasitics, constraints and GDS
 # the models are written without the SDC's driving cell, which would be counted into every arc
 VIEWS = $(BUILD)/views
@@ -222,9 +234,10 @@ release-views: $(VIEWS)/$(DESIGN).lef
 	cp $(RELEASED_VIEWS:views/%=$(VIEWS)/%) views/
 
 # the whole sign-off from a clean checkout: layout to GDS and views, the sign-off command, then the
-# project's own checks (floorplan and scan, clock tree, four-state and scan shift simulations)
+# project's own checks (floorplan and scan, clock tree, four-state and scan shift simulations, density, unit testbenches)
 OWN_CHECKS = check-floorplan check-floorplan-selftest check-clock-tree check-clock-tree-selftest \
-	sim4 sim4-netlist sim4-netlist-selftest scan-sim scan-sim-selftest equiv equiv-selftest
+	sim4 sim4-netlist sim4-netlist-selftest scan-sim scan-sim-selftest equiv equiv-selftest \
+	check-density check-density-selftest unit unit-selftest
 
 signoff: gds views
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN); status=$$?; \
