@@ -99,6 +99,7 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # timing repair
+keep_port_buffers
 repair_clock_nets
 detailed_placement
 estimate_parasitics -placement

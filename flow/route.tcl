@@ -22,6 +22,7 @@ report_worst_slack -min -digits 3
 
 # repair on the global routes
 global_route -start_incremental
+keep_port_buffers
 repair_design
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement

@@ -48,6 +48,16 @@ proc connect_supplies {} {
     global_connect
 }
 
+# the buffer between each data port and its logic, which repair could otherwise remove or bypass
+proc keep_port_buffers {} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$net getSigType] eq "SIGNAL" && [$bterm getName] ni {core_clk ring_clk}} {
+            set_dont_touch [$net getName]
+        }
+    }
+}
+
 # cells
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1}
 set scan_twins {
