@@ -71,3 +71,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_update_cycles"
 max = 213
+
+# outline at RTL freeze: 53% starting utilization, 1.5:1, die 2,245.44 x 1,508.22 um
+[[goal]]
+figure = "die_area_um2"
+max = 3386620

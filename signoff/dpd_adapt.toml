@@ -147,6 +147,14 @@ load_ff = 20
 name = ["g_lane*.u_lane.u_bank.u_macro/A_DOUT*", "u_binning.u_bin_memory.u_macro/A_DOUT*"]
 reason = "the platform's Liberty of the 256x48 and 64x64 SRAMs gives A_DOUT a max_capacitance of 6.4e-14 pF, a value in farads. The SRAM kit's own Liberty gives 0.064 pF, which the layout is repaired against"
 
-[[retimed]]
-registers = ["u_binning.first_upper_q", "u_binning.first_lower_q", "u_binning.second_upper_q", "u_binning.second_lower_q"]
-reason = "synthesis names the bits of these register arrays by element and bit while the RTL reader flattens them, so they are not paired by name; the placed netlist is proved equal to the RTL by the equivalence target of the flow"
+[[rebuilt]]
+committed = "views/dpd_adapt.lef"
+built = "build/flow/views/dpd_adapt.lef"
+
+[[rebuilt]]
+committed = "views/dpd_adapt_slow.lib"
+built = "build/flow/views/dpd_adapt_slow.lib"
+
+[[rebuilt]]
+committed = "views/dpd_adapt_fast.lib"
+built = "build/flow/views/dpd_adapt_fast.lib"
