@@ -239,7 +239,8 @@ OWN_CHECKS = check-floorplan check-floorplan-selftest check-clock-tree check-clo
 	sim4 sim4-netlist sim4-netlist-selftest scan-sim scan-sim-selftest equiv equiv-selftest \
 	check-density check-density-selftest unit unit-selftest
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 signoff: gds views
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN); status=$$?; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
