@@ -491,6 +491,62 @@ synchronized level arrives.
 * When the ring node sees the core in reset while a transfer is open, it
   ends that transfer with an error response and lowers its request level.
 
+Floorplan
+---------
+
+The outline is fixed at the RTL freeze. The scan-inserted netlist of the
+frozen RTL covers 1,461,258 um2 of standard cells and 291,166 um2 of SRAM,
+and a starting utilization of 53% at an aspect ratio of 1.5:1, with the wide
+side east-west, gives a core of 2,225.28 x 1,485.54 um. The die adds 10.08 um
+east and west and 11.34 um north and south for the pins and the ends of the
+grid, so it is 2,245.44 x 1,508.22 um (3,386,618 um2).
+
+================= ============ ============================================================
+macro             size (um)    place
+================= ============ ============================================================
+lane 0 bank       596 x 119    northwest corner, pins facing south
+lane 1 bank       596 x 119    southwest corner, mirrored so that its pins face north
+bin memory        784 x 64     north edge, 100 um short of the northeast corner, pins south
+reference buffer  417 x 119    south edge, 80 um east of the lane 1 bank, pins north
+observation       417 x 119    east edge at mid-height, pins north towards binning
+buffer
+================= ============ ============================================================
+
+Every macro is flush with the core edge and has a 40 um halo without cell
+rows. The reference stream and the coefficient port lie on the west edge
+between the two banks, in the actuator's order, and the observation stream
+on the east edge above the observation buffer. The ring, both resets,
+``ring_clk``, ``scan_en``, ``test_mode`` and the scan ports lie on the south
+edge east of the reference buffer, and ``core_clk`` on the north edge at the
+northeast corner. The 100 um column kept free west of that corner carries
+the clock trunk. Signals route on Metal2 to Metal5.
+
+Each lane's rotation multiply-add and read registers sit beside its bank.
+The placer puts the lanes' inner-product accumulators east of the banks,
+next to the boundary cell that reads them (see the run records in runs/),
+so the long wires land on the write word into the accumulators.
+
+The grid has Metal1 rails on every row and vertical TopMetal1 straps 2.2 um
+wide at a 75.6 um pitch over the whole core, which end at the die edge as
+the block's VDD and VSS pins. Over each SRAM, horizontal Metal5 straps 1.8 um
+wide at a 10.08 um pitch cross the macro's Metal4 supply pins, so that a VDD
+strap crosses the 18.9 um VDDARRAY! stretch of the shortest macro, and join
+the TopMetal1 straps above.
+
+Clock tree
+----------
+
+The ``core_clk`` pin is at the northeast corner, while most registers and
+both banks lie in the west half. Six ``sg13g2_buf_16`` trunk buffers, one
+every 400 um at most, carry the clock from the pin south through the free
+column and then straight to the centre of the 11,439 register and SRAM
+clock pins. The tree is built from the trunk's last net with a skew bound
+of 0.3 ns and clusters of eight, which the library's fanout limit of 8
+requires. The SRAMs hang on leaf buffers of the register tree and are
+clocked no later than the registers that capture their read data. The
+limits are 2.7 ns of insertion delay and 0.6 ns of skew at the slow corner.
+``ring_clk`` has its own small tree near the south edge.
+
 Scan
 ----
 
