@@ -48,7 +48,11 @@ DR-9  high     The south edge has no room for the    Observation buffer on the e
 DR-10 medium   The lanes and the boundary cell       Only the lanes in the west band,      Runs 3 to 5 in runs/: placement
                overfill the west band.               boundary cell, sequencer and basis    picture, placement overflow and
                                                      generator east of them.               global-route overflow (no map of
-                                                                                           the west band alone was recorded)
+                                                                                           the west band alone was recorded).
+                                                                                           Runs 7 and 8: the lanes'
+                                                                                           inner-product accumulators sit
+                                                                                           east, beside the boundary cell;
+                                                                                           a region per lane lost 0.53 ns
 DR-11 medium   Two lanes have 23 cycles for latency, The latency is itemized in the        ``test=workload`` prints
                not 24.                               specification.                        ``FIGURE update_cycles`` and fails
                                                                                            above 213
