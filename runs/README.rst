@@ -17,6 +17,10 @@ run commit   stage reached     cells     WNS ns   TNS ns   hold ns  overflow  DR
 4   f88aa61  routed, GDS       86,929    +0.565   0        +0.083   0         0     1,554,400       first_full_pass.rst
 5   f88aa61  sign-off          86,929    +0.503   0        +0.065   0         0     1,554,400       first_full_pass.rst
 6   a7284c2  sign-off, clean   86,929    +0.503   0        +0.065   0         0     1,554,400       signoff_clean.rst
+7   1e0a0e3  routed, partial   87,300    +0.411   0        +0.056   0         n/a   1,554,200       closure.rst
+8   1e0a0e3  clock tree        87,300    -0.040   -0.082   +0.100   0.0988    n/a   n/a             closure.rst
+9   cade10d  routed, partial   87,300    +0.279   0        +0.045   0         n/a   1,553,300       closure.rst
+10  cdd1782  release, clean    87,300    +0.279   0        +0.045   0         0     1,553,313       release.rst
 === ======== ================= ========= ======== ======== ======== ========= ===== =============== =========================
 
 Run 1 was made on the RTL as it stood before its first commit, so its
@@ -28,5 +32,10 @@ their DRC count the router's (run 4) and the DRC deck's (run 5), and their
 area the placed standard cells after the tree and repair. The RTL of runs 4
 and 5 is that of commit fb75ab6; later commits changed only the testbench,
 documents and flow files. Run 6 repeats run 5 from a clean checkout.
-``signoff.csv`` holds the main figures of run 6, written by the sign-off
+Runs 7 and 9 were timed by sign-off on their routed layouts with only some
+checks (``--only``). Run 8 is a trial with a placement region for each lane,
+timed by the flow after the clock tree, and was not taken. Run 10 is the
+release run, ``make signoff`` and ``signoff run --release`` from a clean
+checkout of commit cdd1782, with RTL frozen at commit 9aa9e7a.
+``signoff.csv`` holds the main figures of run 10, written by the sign-off
 command's ``--record``.
