@@ -57,7 +57,8 @@ are ignored.
 Coefficient port
 ----------------
 
-At the end of each block that does not end in an error or abort, indices 0
+At the end of each block that does not end in an error or abort, and
+whose start did not see CONTROL[1] set (Registers), indices 0
 to 17 are sent in ascending order, one per cycle while the engine is not
 stalled, with ``coef_valid`` high for exactly one cycle per index. A stall
 between two indices inserts cycles with ``coef_valid`` low.
@@ -140,7 +141,8 @@ Registers
 address       name          access reset        content
 ============= ============= ====== ============ ==============================================
 0x000         ID            R      0xD9DA_0102  0xD9DA_0100 + LANES
-0x001         CONTROL       RW     0            [0] halt
+0x001         CONTROL       RW     0            [0] halt, [1] hold_coefficients (from
+                                                release 1.1)
 0x002         COMMAND       W      (reads 0)    [0] start, [1] initialize, [2] clear bins,
                                                 [3] clear status, [4] abort
 0x003         STATUS        R      0x600        see below
@@ -155,6 +157,20 @@ Unused register bits read 0 and ignore writes. OBS_DELAY, LAMBDA and D_INIT
 are copied at each start, so a write during a block takes effect at the
 next one.
 
+CONTROL[1], hold_coefficients (present from release 1.1; in release 1.0 it
+reads 0 and ignores writes), keeps a block's coefficients from the
+actuator. It is copied at each accepted start, like OBS_DELAY, so a write
+to it during a block acts on the next block only, and a start refused as
+busy copies nothing. A block whose start saw the bit set runs every phase
+as a normal block does, including the coefficient phase and its cycles,
+but ``coef_valid`` stays low for the whole block and ``coef_index``,
+``coef_i`` and ``coef_q`` hold their values. STATUS done, BLOCKS,
+UPDATE_CYCLES and the factor and weights in the lane banks end as after a
+normal block, so the firmware can read the weights over the ring (bank
+address map) and then start a block with the bit clear to send them.
+Halt (CONTROL[0]) still acts at once. The reset value is 0, which gives
+release 1.0's behaviour.
+
 STATUS:
 
 ==== ======================== ================================================
@@ -163,7 +179,7 @@ bit  name                     meaning
 2:0  phase                    0 idle, 1 capture, 2 binning, 3 prologue,
                               4 update, 5 coefficients
 4    done                     sticky, a block completed and sent its
-                              coefficients
+                              coefficients, or held them (CONTROL[1])
 5    capture_error            sticky, a block ended on a missing valid
 6    start_refused            sticky, a start came while a block was running
 7    bin_overflow             sticky, a sample met a full bin
@@ -200,6 +216,6 @@ start while a block is in progress              busy, start_refused, the block g
 halt during coefficient write-out               indices pause and resume, each sent exactly once
 halt during an update                           the engine holds, ring reads of banks are answered,
                                                 results unchanged
-register write during a block                   takes effect at the next start (CONTROL at once)
+register write during a block                   takes effect at the next start (CONTROL[0] at once)
 two requests to the node at once                the second is answered busy
 =============================================== =====================================================
