@@ -244,3 +244,70 @@ signoff: gds views
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
+
+# ECO 1 on release 1.0, which makes release 1.1: the patched copy of the design, its synthesis, the ECO
+# stage on release 1.0's routed layout, and the ECO's GDS and views. The frozen RTL, model, testbench and
+# flow stages are not edited; eco/eco1/ holds the patches and the change list
+ECO = eco1
+ECO_BUILD = build/$(ECO)
+ECO_SRC = $(ECO_BUILD)/src
+ECO_PATCHES = $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+
+.PHONY: eco-src eco-synth
+
+eco-src: $(ECO_SRC)/design.json
+
+$(ECO_SRC)/design.json: $(ECO_PATCHES) scripts/eco_source.py design.json $(RTL_FILES) $(wildcard model/*.py tb/*.sv)
+	python3 scripts/eco_source.py --patches $(ECO_PATCHES) --out $(ECO_SRC)
+
+# the patched RTL's synthesis, with the release's script and constraints
+eco-synth: $(ECO_BUILD)/synth/$(DESIGN).v
+
+$(ECO_RTL_FILES): $(ECO_SRC)/design.json ;
+
+$(ECO_BUILD)/synth/inputs.sha256: $(ECO_RTL_FILES) $(SYNTH_SCRIPT) tools/flow.mk constraints/func.sdc FORCE
+	$(call stamp,$(SYNTH) $(ECO_RTL_FILES))
+
+$(ECO_BUILD)/synth/$(DESIGN).v: $(ECO_BUILD)/synth/inputs.sha256
+	$(SYNTH) $(SYNTH_SCRIPT) $@ $(@D) constraints/func.sdc $(ECO_RTL_FILES) > $(@D)/synth.log 2>&1 \
+		|| { tail -30 $(@D)/synth.log; exit 1; }
+	@grep -A12 -i "^cells\|results" $(@D)/results.txt | head -20
+
+# the patch's synthesized difference: registers added and the inputs whose cones read them
+.PHONY: eco-difference
+eco-difference: $(ECO_BUILD)/synth/difference.txt
+
+$(ECO_BUILD)/synth/difference.txt: $(NETLIST) $(ECO_BUILD)/synth/$(DESIGN).v scripts/synth_diff.py scripts/netlist_graph.py
+	python3 scripts/synth_diff.py --before $(NETLIST) --after $(ECO_BUILD)/synth/$(DESIGN).v \
+		--liberty $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --report $@ | grep -v "^  .*reads also .*, .*, .*, "
+
+# the ECO stage on release 1.0's routed layout, then its GDS
+ECO_FLOW = $(ECO_BUILD)/flow
+ECO_DEF = $(ECO_FLOW)/7_eco.def
+ECO_GDS = $(ECO_FLOW)/7_eco.gds
+
+.PHONY: eco eco-gds
+
+eco: $(ECO_DEF)
+
+$(ECO_FLOW)/7_eco.sha256: $(FINAL_DEF) flow/setup.tcl flow/eco.tcl eco/$(ECO)/changes.tcl constraints/func.sdc tools/flow.mk FORCE
+	$(call stamp,$(PNR))
+
+$(ECO_DEF): $(ECO_FLOW)/7_eco.sha256
+	FLOW_BUILD=$(ECO_FLOW) ECO_NAME=$(ECO) ECO_START=$(FINAL_DEF) ECO_CHANGES=eco/$(ECO)/changes.tcl \
+		$(PNR) -log $(ECO_FLOW)/7_eco.log flow/eco.tcl > /dev/null || { tail -30 $(ECO_FLOW)/7_eco.log; exit 1; }
+	@grep "^start\|^after the ECO\|^cells added\|^nets the ECO" $(ECO_FLOW)/7_eco_report.txt
+	@cat $(ECO_FLOW)/scan_chains.txt
+
+eco-gds: $(ECO_GDS)
+
+$(ECO_FLOW)/7_eco_gds.sha256: $(ECO_DEF) flow/gds.py FORCE
+	$(call stamp,$(LAYOUT_PYTHON))
+
+$(ECO_GDS): $(ECO_FLOW)/7_eco_gds.sha256
+	$(LAYOUT_PYTHON) flow/gds.py --def $(ECO_DEF) --top $(DESIGN) --map $(PLATFORM)/sg13g2.map \
+		--lef $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAMS:%=$(SRAM_KIT)/lef/%.lef) \
+		--gds $(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAMS:%=$(SRAM_KIT)/gds/%.gds) \
+		--out $@ > $(ECO_FLOW)/7_eco_gds.log 2>&1 || { tail -30 $(ECO_FLOW)/7_eco_gds.log; exit 1; }
+	@tail -1 $(ECO_FLOW)/7_eco_gds.log
