@@ -17,7 +17,7 @@ ROUTE_DEF = $(BUILD)/5_route.def
 FINAL_DEF = $(BUILD)/6_final.def
 FINAL_GDS = $(BUILD)/6_final.gds
 
-.PHONY: signoff bench ci synth floorplan place equiv early check-floorplan check-floorplan-selftest flow-check flow-ci images FORCE
+.PHONY: signoff bench bench-eco ci synth floorplan place equiv early check-floorplan check-floorplan-selftest flow-check flow-ci images FORCE
 .PHONY: cts route final gds views release-views check-clock-tree check-clock-tree-selftest
 .DELETE_ON_ERROR:
 
@@ -104,7 +104,12 @@ flow-ci: place equiv flow-check check-floorplan check-floorplan-selftest early
 bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
+# the same function checks on ECO 1's patched copy (release 1.1)
+bench-eco: eco-src
+	signoff run signoff/$(DESIGN)_$(ECO).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_$(ECO)
+
 ci: bench
+	$(MAKE) bench-eco
 	$(MAKE) unit unit-selftest
 	$(MAKE) flow-ci
 
@@ -239,10 +244,12 @@ OWN_CHECKS = check-floorplan check-floorplan-selftest check-clock-tree check-clo
 	sim4 sim4-netlist sim4-netlist-selftest scan-sim scan-sim-selftest equiv equiv-selftest \
 	check-density check-density-selftest unit unit-selftest
 
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
-signoff: gds views
+# release 1.0 and then ECO 1 (release 1.1): both layouts, both sign-off configurations and the own
+# checks on both. SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv
+signoff: gds views eco-gds eco-views
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS); status=$$?; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	signoff run signoff/$(DESIGN)_$(ECO).toml --out build/signoff/$(DESIGN)_$(ECO) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) $(ECO_OWN_CHECKS) || status=1; \
 	exit $$status
 
 # ECO 1 on release 1.0, which makes release 1.1: the patched copy of the design, its synthesis, the ECO
@@ -311,3 +318,55 @@ $(ECO_GDS): $(ECO_FLOW)/7_eco_gds.sha256
 		--gds $(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAMS:%=$(SRAM_KIT)/gds/%.gds) \
 		--out $@ > $(ECO_FLOW)/7_eco_gds.log 2>&1 || { tail -30 $(ECO_FLOW)/7_eco_gds.log; exit 1; }
 	@tail -1 $(ECO_FLOW)/7_eco_gds.log
+
+# hand-off views of the ECO's layout (release 1.1), written by the release's view script from a folder
+# that holds the ECO's final layout and parasitics under the final stage's names
+ECO_FINAL = $(ECO_BUILD)/final
+ECO_VIEWS = $(ECO_FINAL)/views
+ECO_RELEASED_VIEWS = views/1.1/$(DESIGN).lef views/1.1/$(DESIGN)_slow.lib views/1.1/$(DESIGN)_fast.lib
+
+.PHONY: eco-views eco-release-views
+
+eco-views: $(ECO_VIEWS)/$(DESIGN).lef
+
+$(ECO_VIEWS)/views.sha256: $(ECO_DEF) $(ECO_GDS) flow/setup.tcl flow/views.tcl scripts/finish_view.py constraints/func.sdc tools/flow.mk FORCE
+	$(call stamp,$(PNR))
+
+$(ECO_VIEWS)/$(DESIGN).lef: $(ECO_VIEWS)/views.sha256
+	ln -sfn ../flow/7_eco.def $(ECO_FINAL)/6_final.def
+	ln -sfn ../flow/7_eco.spef $(ECO_FINAL)/6_final.spef
+	grep -v "^set_driving_cell" constraints/func.sdc > $(ECO_VIEWS)/undriven.sdc
+	for view in lef slow fast; do \
+		VIEW=$$view FLOW_BUILD=$(ECO_FINAL) $(PNR) -log $(ECO_VIEWS)/$$view.log flow/views.tcl > /dev/null || { tail -30 $(ECO_VIEWS)/$$view.log; exit 1; }; \
+	done
+	python3 scripts/finish_view.py --target eco-views --view $(ECO_VIEWS)/$(DESIGN).lef
+	python3 scripts/finish_view.py --target eco-views --view $(ECO_VIEWS)/$(DESIGN)_slow.lib --lef $(ECO_VIEWS)/$(DESIGN).lef --corner slow_1p08V_125C
+	python3 scripts/finish_view.py --target eco-views --view $(ECO_VIEWS)/$(DESIGN)_fast.lib --lef $(ECO_VIEWS)/$(DESIGN).lef --corner fast_1p32V_m40C
+	cp $(ECO_FLOW)/7_eco.v $(ECO_VIEWS)/$(DESIGN).v
+	cp $(ECO_FLOW)/7_eco.spef $(ECO_VIEWS)/$(DESIGN).spef
+	cp $(ECO_FLOW)/7_eco.sdc $(ECO_VIEWS)/$(DESIGN).sdc
+	cp $(ECO_GDS) $(ECO_VIEWS)/$(DESIGN).gds
+	@ls $(ECO_VIEWS)
+
+eco-release-views: $(ECO_VIEWS)/$(DESIGN).lef
+	@mkdir -p views/1.1
+	cp $(ECO_RELEASED_VIEWS:views/1.1/%=$(ECO_VIEWS)/%) views/1.1/
+
+# own checks on the ECO's layout: clock tree, density, and in tools/eco.mk the four-state runs with
+# scan_out, scan shift and equivalence
+.PHONY: eco-check-clock-tree eco-check-density
+
+eco-check-clock-tree: $(ECO_DEF)
+	CHECK_DEF=$(ECO_DEF) CHECK_SPEF=$(ECO_FLOW)/7_eco.spef \
+		CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+		$(OPENROAD) -log $(ECO_FLOW)/check_clock_tree.log scripts/check_clock_tree.tcl > /dev/null; \
+		status=$$?; grep "^clock tree check" $(ECO_FLOW)/check_clock_tree.log; \
+		test $$status -eq 0 && grep -q "^clock tree check: PASS" $(ECO_FLOW)/check_clock_tree.log
+
+eco-check-density: $(ECO_GDS)
+	$(LAYOUT_PYTHON) scripts/layout_density.py --gds $(ECO_GDS) --top $(DESIGN) --allow-empty TopMetal2 \
+		--report $(ECO_FLOW)/density.txt
+
+ECO_OWN_CHECKS = eco-check-clock-tree eco-sim4-netlist eco-sim4-netlist-selftest eco-scan-sim eco-equiv eco-check-density
+
+include tools/eco.mk

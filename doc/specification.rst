@@ -450,6 +450,18 @@ index order, one a cycle. The coefficient port narrows each part to Q2.14
 with ``coef_valid`` high for exactly one cycle per index. Index k is
 coefficient k of the basis. The block then ends with the done status.
 
+From release 1.1, CONTROL[1] (hold_coefficients) keeps a block's
+coefficients from the actuator. The register block copies the bit at each
+accepted start into ``block_holds_coefficients_q``, and while the copy is
+set the coefficient port's valid input is held low: the write-out phase
+still reads the 18 weights and takes its cycles, but ``coef_valid`` stays
+low and the port's registers hold. Banks, factor, bins, BLOCKS and the done
+status end as after a normal block, so the firmware can read the weights
+over the ring first; the next block started with the bit clear sends its
+own coefficients as usual. Release 1.1 is release 1.0's
+routed layout with this change made as an ECO (the interface
+specification's Registers section gives the bit).
+
 Clocks and resets
 -----------------
 
