@@ -180,3 +180,16 @@ load_ff = 20
 [[timing.macro_pin]]
 name = ["g_lane*.u_lane.u_bank.u_macro/A_DOUT*", "u_binning.u_bin_memory.u_macro/A_DOUT*"]
 reason = "the platform's Liberty of the 256x48 and 64x64 SRAMs gives A_DOUT a max_capacitance of 6.4e-14 pF, a value in farads. The SRAM kit's own Liberty gives 0.064 pF, which the layout is repaired against"
+
+# release 1.1's hand-off views; release 1.0's stay in views/ and are compared by its own configuration
+[[rebuilt]]
+committed = "views/1.1/dpd_adapt.lef"
+built = "build/eco1/final/views/dpd_adapt.lef"
+
+[[rebuilt]]
+committed = "views/1.1/dpd_adapt_slow.lib"
+built = "build/eco1/final/views/dpd_adapt_slow.lib"
+
+[[rebuilt]]
+committed = "views/1.1/dpd_adapt_fast.lib"
+built = "build/eco1/final/views/dpd_adapt_fast.lib"
