@@ -352,6 +352,12 @@ eco-release-views: $(ECO_VIEWS)/$(DESIGN).lef
 	@mkdir -p views/1.1
 	cp $(ECO_RELEASED_VIEWS:views/1.1/%=$(ECO_VIEWS)/%) views/1.1/
 
+# picture of the ECO's layout with its new cells marked
+runs/eco1_layout.png: $(ECO_DEF) scripts/layout_picture.py
+	$(LAYOUT_PYTHON) scripts/layout_picture.py --def $(ECO_DEF) \
+		--lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAMS:%=$(SRAM_KIT)/lef/%.lef) \
+		--mark $(ECO_FLOW)/7_eco_cells.txt --mark-label "ECO 1 cells" --out $@
+
 # own checks on the ECO's layout: clock tree, density, and in tools/eco.mk the four-state runs with
 # scan_out, scan shift and equivalence
 .PHONY: eco-check-clock-tree eco-check-density

@@ -251,6 +251,11 @@ foreach inst [$block getInsts] {
     }
 }
 record "cells added: [llength $new_cells]"
+set names [open $build_dir/7_eco_cells.txt w]
+foreach inst $new_cells {
+    puts $names [$inst getName]
+}
+close $names
 foreach inst $new_cells {
     lassign [centre $inst] x y
     record [format "  %s %s at (%.2f, %.2f) um" [$inst getName] [[$inst getMaster] getName] \

@@ -50,6 +50,8 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--width", type=int, default=720)
+parser.add_argument("--mark", help="file of instance names, one a line, drawn as framed squares over the cells")
+parser.add_argument("--mark-label", default="marked cells", help="legend entry of the marked cells")
 arguments = parser.parse_args()
 
 
@@ -214,7 +216,7 @@ for net in trunk + branches:
 # picture frame in micrometres, with room for pin labels around the die and the legend below it
 margin_px = 38
 top_px = 22
-legend_rows = 4
+legend_rows = 5 if arguments.mark else 4
 row_px = 22
 um_per_px = die.width() / (arguments.width - 2 * margin_px)
 height_px = int(math.ceil(die.height() / um_per_px + top_px + margin_px + legend_rows * row_px + 6))
@@ -359,12 +361,27 @@ for label, locations in groups.items():
         left = min(location.x for location in locations)
         write(label_layer, label, left - gap, die.top + 3 * um_per_px, right=True)
 
+# marked cells, such as an ECO's, as squares framed in a colour of their own
+marked = []
+if arguments.mark:
+    with open(arguments.mark) as source:
+        marked = [line.strip().replace("\\", "") for line in source if line.strip()]
+    missing = [inst for inst in marked if inst not in components]
+    if not marked or missing:
+        fail(f"marked cells not in the layout: {missing[:5] or 'none given'}")
+    mark_layer = layer(None, "#ff00ff", 2)
+    for inst in marked:
+        centre = db.DPoint(components[inst][1], components[inst][2])
+        top.shapes(mark_layer).insert(db.DBox(centre, centre).enlarged(6 * um_per_px, 6 * um_per_px))
+
 # legend in columns
 swatch = 14 * um_per_px
 column = die.width() / 3
 legend = [(index, label, None) for index, (label, color, prefixes) in zip(unit_layers, UNITS)]
 legend += [(neutral_layer, "other cells", None), (sram_layer, "SRAM", None),
            (trunk_layer, "clock trunk", 3), (branch_layer, "clock tree", 1)]
+if marked:
+    legend.append((mark_layer, arguments.mark_label, None))
 for number, (index, label, width_px) in enumerate(legend):
     x = die.left + (number // legend_rows) * column
     y = die.bottom - (margin_px + (number % legend_rows + 1) * row_px) * um_per_px
@@ -391,4 +408,4 @@ view.save_image_with_options(arguments.out, arguments.width, height_px, 0, 2, 0,
 if not os.path.isfile(arguments.out):
     fail(f"{arguments.out} was not written")
 print(f"layout picture: {len(srams)} SRAMs, {coloured} cells in {len(UNITS)} units, {len(trunk_buffers)} trunk buffers, "
-      f"{len(branches)} tree nets, {len(pins)} pins, {arguments.width} x {height_px} px")
+      f"{len(branches)} tree nets, {len(pins)} pins, {len(marked)} marked cells, {arguments.width} x {height_px} px")
