@@ -298,6 +298,27 @@ report_checks -scenes slow -path_delay max -group_path_count 10 -format full_clo
 report_checks -scenes fast -path_delay min -group_path_count 10 -format full_clock_expanded > $build_dir/7_eco_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/7_eco_electrical.txt
 
+# the worst paths through the new cells' outputs
+set new_outputs [get_pins -of_objects [get_cells [lmap inst $new_cells { $inst getName }]] -filter "direction == output"]
+set through $build_dir/7_eco_through.txt
+file delete $through
+foreach {scene delay} {slow max fast min slow min fast max} {
+    set part $build_dir/7_eco_through_${scene}_$delay.txt
+    report_checks -through $new_outputs -scenes $scene -path_delay $delay -format full_clock_expanded > $part
+    set stream [open $part]
+    set text [read $stream]
+    close $stream
+    file delete $part
+    set stream [open $through a]
+    puts $stream "$scene corner, [expr {$delay eq "max" ? "setup" : "hold"}]:\n$text"
+    close $stream
+    if {[regexp {(-?\d+\.\d+)\s+slack} $text -> slack]} {
+        record [format "through the new cells, %s corner: %s %s ns" $scene [expr {$delay eq "max" ? "setup" : "hold"}] $slack]
+    } else {
+        error "eco: no path through the new cells at the $scene corner"
+    }
+}
+
 # scan chains as they are now, traced from each scan input to its scan output
 # the next flop's scan input, also behind the buffers, inverters and delay cells of repair,
 # searched breadth first
