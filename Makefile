@@ -246,7 +246,7 @@ OWN_CHECKS = check-floorplan check-floorplan-selftest check-clock-tree check-clo
 
 # release 1.0 and then ECO 1 (release 1.1): both layouts, both sign-off configurations and the own
 # checks on both. SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv
-signoff: gds views eco-gds eco-views
+signoff: gds views eco-src eco-synth eco-gds eco-views
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS); status=$$?; \
 	signoff run signoff/$(DESIGN)_$(ECO).toml --out build/signoff/$(DESIGN)_$(ECO) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) $(ECO_OWN_CHECKS) || status=1; \
