@@ -58,6 +58,50 @@ no hold requirement; both release through the block's own synchronizers.
 Paths inside the block, the crossings between ``core_clk`` and ``ring_clk``
 among them, do not appear. Scan shift is not modeled (see Timing modes).
 
+Releases
+--------
+
+Release 1.1 is release 1.0's routed layout with ECO 1 applied, and both are
+kept: ``make views`` rebuilds release 1.0's views and ``make eco-views``
+release 1.1's, and each sign-off configuration compares its own committed
+set (``signoff/dpd_adapt.toml`` with ``views/``, ``signoff/dpd_adapt_eco1.toml``
+with ``views/1.1/``). Release 1.1's GDS, netlist, parasitics and SDC are
+build products in ``build/eco1/final/views``.
+
+================================ ============ =========================================
+file                             release      content
+================================ ============ =========================================
+views/dpd_adapt.lef              1.0          abstract
+views/dpd_adapt_slow.lib         1.0          timing model, slow
+views/dpd_adapt_fast.lib         1.0          timing model, fast
+views/1.1/dpd_adapt.lef          1.1          abstract, identical to 1.0's but its
+                                              first line
+views/1.1/dpd_adapt_slow.lib     1.1          timing model, slow
+views/1.1/dpd_adapt_fast.lib     1.1          timing model, fast
+================================ ============ =========================================
+
+What changes for the top from release 1.0 to 1.1:
+
+* CONTROL[1], ``hold_coefficients``, is a new register bit (interface
+  specification, Registers section). With its reset value of 0 the block
+  behaves as release 1.0, so firmware that never sets it needs no change.
+* ``scan_out`` is 0 whenever ``test_mode`` is low, as the RTL ties it. In
+  test mode each chain's last flop reaches its pin through one AND gate
+  ahead of the port buffer. Chain 4 is two flops longer (1,431), because
+  the two new registers are stitched into it.
+* Outline, pins, pin order, obstructions and supply pins are unchanged:
+  the two abstracts differ only in their first line.
+* In the timing models ``scan_out`` has no arcs, because it is constant in
+  functional mode. The router rerouted a few nets beside the ECO's cells at
+  the south edge, which moves these arcs (smallest slew and load):
+  ``ring_out_addr[13]`` clock-to-output +0.118 ns slow and +0.047 ns fast,
+  ``ring_out_data[0]`` -0.103 ns and -0.039 ns, ``ring_out_data[14]``
+  -0.027 ns slow, the setup and hold of ``scan_in[8]`` by up to 0.15 ns and
+  of ``scan_in[6]`` by up to 0.06 ns. Every other arc moves by less than
+  0.02 ns (``ring_out_addr[6]``, ``ring_out_data[2]`` and
+  ``ring_out_data[24]`` have tables on other load indices), and the ring's
+  10 ns budgets leave these changes far inside their margin.
+
 Outline and pins
 ----------------
 
@@ -176,8 +220,10 @@ least 8 ``ring_clk`` cycles (200 ns). In scan shift (25 MHz on both clocks)
 ``scan_en`` and ``test_mode`` are high, and ``test_mode`` takes the resets
 straight from the pins. ``scan_in[7:0]`` and ``scan_out[7:0]`` are eight
 ``core_clk`` chains of 1,429 or 1,430 flops, and ``scan_in[8]`` and
-``scan_out[8]`` one ``ring_clk`` chain of 200 flops. In functional mode
-``scan_out`` shows each chain's last flop and has no meaning.
+``scan_out[8]`` one ``ring_clk`` chain of 200 flops. In release 1.0,
+``scan_out`` shows each chain's last flop in functional mode and has no
+meaning there. From release 1.1 it is 0 while ``test_mode`` is low, and
+chain 4 holds 1,431 flops.
 
 Ring
 ----
