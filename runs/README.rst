@@ -21,6 +21,9 @@ run commit   stage reached     cells     WNS ns   TNS ns   hold ns  overflow  DR
 8   1e0a0e3  clock tree        87,300    -0.040   -0.082   +0.100   0.0988    n/a   n/a             closure.rst
 9   cade10d  routed, partial   87,300    +0.279   0        +0.045   0         n/a   1,553,300       closure.rst
 10  cdd1782  release, clean    87,300    +0.279   0        +0.045   0         0     1,553,313       release.rst
+11  b6ae5e7  ECO 1, sign-off   87,300+29 +0.279   0        +0.045   0         0     1,553,700       eco1.rst
+12  4b839ce  1.0 only, ECO err 87,300    +0.279   0        +0.045   0         0     1,553,313       release_1_1.rst
+13  917cc2b  release 1.1       87,300+29 +0.279   0        +0.045   0         0     1,553,700       release_1_1.rst
 === ======== ================= ========= ======== ======== ======== ========= ===== =============== =========================
 
 Run 1 was made on the RTL as it stood before its first commit, so its
@@ -37,5 +40,16 @@ checks (``--only``). Run 8 is a trial with a placement region for each lane,
 timed by the flow after the clock tree, and was not taken. Run 10 is the
 release run, ``make signoff`` and ``signoff run --release`` from a clean
 checkout of commit cdd1782, with RTL frozen at commit 9aa9e7a.
-``signoff.csv`` holds the main figures of run 10, written by the sign-off
-command's ``--record``.
+Runs 11 to 13 are ECO 1 on run 10's routed layout: its cell count is
+release 1.0's synthesized netlist and the cells that the ECO added, and its
+area the placed standard cells. Run 11 is the ECO's first whole sign-off,
+in the working tree. Run 12, the first release run from a clean checkout
+of commit 4b839ce, signed off release 1.0 but failed every check of the
+ECO's configuration, because ``make signoff`` did not lay out the patched
+copy; its figures are those of release 1.0's configuration. Run 13 is
+the release run of release 1.1, ``make signoff`` on both configurations
+and ``signoff run --release`` on the ECO's from a clean checkout of commit
+917cc2b.
+``signoff.csv`` holds the main figures of run 13 for both configurations
+(``dpd_adapt`` and ``dpd_adapt_eco1``), written by the sign-off command's
+``--record``.

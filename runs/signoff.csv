@@ -13,3 +13,17 @@ dpd_adapt,setup_slack_ns,0.278856
 dpd_adapt,synth_cells,87300
 dpd_adapt,timed_endpoints,48778
 dpd_adapt,wire_length_um,5.52654e+06
+dpd_adapt_eco1,bench_update_cycles,198
+dpd_adapt_eco1,cell_area_um2,1.5537e+06
+dpd_adapt_eco1,core_area_um2,3.30574e+06
+dpd_adapt_eco1,die_area_um2,3.38662e+06
+dpd_adapt_eco1,excepted_endpoints,1748
+dpd_adapt_eco1,exceptions,16
+dpd_adapt_eco1,hold_slack_ns,0.044857
+dpd_adapt_eco1,max_delays_ns,27.14
+dpd_adapt_eco1,period_ns,7.14
+dpd_adapt_eco1,power_mw,91.0392
+dpd_adapt_eco1,setup_slack_ns,0.278822
+dpd_adapt_eco1,synth_cells,86996
+dpd_adapt_eco1,timed_endpoints,48781
+dpd_adapt_eco1,wire_length_um,5.53026e+06
