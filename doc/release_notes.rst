@@ -1,6 +1,61 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 of ``dpd_adapt`` is release 1.0's routed layout with ECO 1
+applied, from commit 917cc2b. The release run (run 13 in runs/) rebuilt
+release 1.0 and the ECO from a clean checkout, ended SIGNOFF PASS on both
+sign-off configurations, passed every own check of the project on both
+layouts, and the ECO's configuration passed the sign-off's release bars.
+
+What changed:
+
+* CONTROL[1], ``hold_coefficients`` (interface specification, Registers
+  section). A block whose start saw the bit set runs every phase, but
+  ``coef_valid`` stays low for the whole block; STATUS done, BLOCKS and the
+  weights in the banks end as after a normal block, so the firmware can
+  read the weights over the ring before the actuator gets any. Reset value
+  0, which keeps release 1.0's behaviour.
+* ``scan_out`` is 0 whenever ``test_mode`` is low, as the RTL ties it;
+  in test mode the chains shift as before, chain 4 two flops longer
+  (1,431).
+* The change was made as an ECO: 29 cells added (2 scan flops, 20 gates,
+  7 buffers), 78 nets routed again, no cell of release 1.0 moved, removed
+  or resized, and ports, pins and outline unchanged.
+
+The release contains:
+
+* release 1.0's RTL, model and testbench, and ECO 1's patches to them in
+  ``eco/eco1/`` with its change list and the flow's ECO stage
+  (``flow/eco.tcl``);
+* the abstract and the slow and fast timing models of release 1.1 in
+  ``views/1.1/``, beside release 1.0's in ``views/``;
+* the scripts that rebuild both layouts, and release 1.1's GDS, netlist,
+  parasitics and SDC with ``make eco-views``;
+* the ECO's record (``runs/eco1.rst``) and the release run's.
+
+Figures of release 1.1 (run 13): setup +0.279 ns at the slow corner, hold
++0.045 ns at the fast corner, insertion delay 2.18 ns and skew 0.38 ns,
+static drop 0.079% on VDD and 0.078% on VSS, 91.0 mW on the workload, DRC
+and LVS clean, 198 update cycles, coverage 99.1% of lines and 98.1% of
+branches, 29 of 30 and 17 of 20 mutants caught. The worst paths are
+release 1.0's; the worst through the ECO's cells has 0.92 ns of setup
+slack (flow's figure).
+
+Known limits added or changed by release 1.1:
+
+* ``scan_out`` in functional mode is closed: it is 0, and the sign-off's
+  RTL and equivalence checks compare it.
+* The timing models give ``scan_out`` no arcs, and a few arcs of
+  ``ring_out_*``, ``scan_in[6]`` and ``scan_in[8]`` moved by up to 0.15 ns
+  where the router rerouted neighbouring nets (integration notes,
+  Releases).
+* The hold bit together with an abort, a capture error or a ring-only reset
+  is not tested.
+* The other limits of release 1.0 below stand.
+
 Release 1.0
 -----------
 
