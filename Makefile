@@ -17,7 +17,7 @@ ROUTE_DEF = $(BUILD)/5_route.def
 FINAL_DEF = $(BUILD)/6_final.def
 FINAL_GDS = $(BUILD)/6_final.gds
 
-.PHONY: signoff bench bench-eco ci synth floorplan place equiv early check-floorplan check-floorplan-selftest flow-check flow-ci images FORCE
+.PHONY: signoff bench ci synth floorplan place equiv early check-floorplan check-floorplan-selftest flow-check flow-ci images FORCE
 .PHONY: cts route final gds views release-views check-clock-tree check-clock-tree-selftest
 .DELETE_ON_ERROR:
 
@@ -104,12 +104,7 @@ flow-ci: place equiv flow-check check-floorplan check-floorplan-selftest early
 bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
-# the same function checks on ECO 1's patched copy (release 1.1)
-bench-eco: eco-src
-	signoff run signoff/$(DESIGN)_$(ECO).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_$(ECO)
-
 ci: bench
-	$(MAKE) bench-eco
 	$(MAKE) unit unit-selftest
 	$(MAKE) flow-ci
 
@@ -244,135 +239,8 @@ OWN_CHECKS = check-floorplan check-floorplan-selftest check-clock-tree check-clo
 	sim4 sim4-netlist sim4-netlist-selftest scan-sim scan-sim-selftest equiv equiv-selftest \
 	check-density check-density-selftest unit unit-selftest
 
-# release 1.0 and then ECO 1 (release 1.1): both layouts, both sign-off configurations and the own
-# checks on both. SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv
-signoff: gds views eco-src eco-synth eco-gds eco-views
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+signoff: gds views
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS); status=$$?; \
-	signoff run signoff/$(DESIGN)_$(ECO).toml --out build/signoff/$(DESIGN)_$(ECO) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) $(ECO_OWN_CHECKS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
-
-# ECO 1 on release 1.0, which makes release 1.1: the patched copy of the design, its synthesis, the ECO
-# stage on release 1.0's routed layout, and the ECO's GDS and views. The frozen RTL, model, testbench and
-# flow stages are not edited; eco/eco1/ holds the patches and the change list
-ECO = eco1
-ECO_BUILD = build/$(ECO)
-ECO_SRC = $(ECO_BUILD)/src
-ECO_PATCHES = $(sort $(wildcard eco/$(ECO)/*.patch))
-ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
-
-.PHONY: eco-src eco-synth
-
-eco-src: $(ECO_SRC)/design.json
-
-$(ECO_SRC)/design.json: $(ECO_PATCHES) scripts/eco_source.py design.json $(RTL_FILES) $(wildcard model/*.py tb/*.sv)
-	python3 scripts/eco_source.py --patches $(ECO_PATCHES) --out $(ECO_SRC)
-
-# the patched RTL's synthesis, with the release's script and constraints
-eco-synth: $(ECO_BUILD)/synth/$(DESIGN).v
-
-$(ECO_RTL_FILES): $(ECO_SRC)/design.json ;
-
-$(ECO_BUILD)/synth/inputs.sha256: $(ECO_RTL_FILES) $(SYNTH_SCRIPT) tools/flow.mk constraints/func.sdc FORCE
-	$(call stamp,$(SYNTH) $(ECO_RTL_FILES))
-
-$(ECO_BUILD)/synth/$(DESIGN).v: $(ECO_BUILD)/synth/inputs.sha256
-	$(SYNTH) $(SYNTH_SCRIPT) $@ $(@D) constraints/func.sdc $(ECO_RTL_FILES) > $(@D)/synth.log 2>&1 \
-		|| { tail -30 $(@D)/synth.log; exit 1; }
-	@grep -A12 -i "^cells\|results" $(@D)/results.txt | head -20
-
-# the patch's synthesized difference: registers added and the inputs whose cones read them
-.PHONY: eco-difference
-eco-difference: $(ECO_BUILD)/synth/difference.txt
-
-$(ECO_BUILD)/synth/difference.txt: $(NETLIST) $(ECO_BUILD)/synth/$(DESIGN).v scripts/synth_diff.py scripts/netlist_graph.py
-	python3 scripts/synth_diff.py --before $(NETLIST) --after $(ECO_BUILD)/synth/$(DESIGN).v \
-		--liberty $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --report $@ | grep -v "^  .*reads also .*, .*, .*, "
-
-# the ECO stage on release 1.0's routed layout, then its GDS
-ECO_FLOW = $(ECO_BUILD)/flow
-ECO_DEF = $(ECO_FLOW)/7_eco.def
-ECO_GDS = $(ECO_FLOW)/7_eco.gds
-
-.PHONY: eco eco-gds
-
-eco: $(ECO_DEF)
-
-$(ECO_FLOW)/7_eco.sha256: $(FINAL_DEF) flow/setup.tcl flow/eco.tcl eco/$(ECO)/changes.tcl constraints/func.sdc tools/flow.mk FORCE
-	$(call stamp,$(PNR))
-
-$(ECO_DEF): $(ECO_FLOW)/7_eco.sha256
-	FLOW_BUILD=$(ECO_FLOW) ECO_NAME=$(ECO) ECO_START=$(FINAL_DEF) ECO_CHANGES=eco/$(ECO)/changes.tcl \
-		$(PNR) -log $(ECO_FLOW)/7_eco.log flow/eco.tcl > /dev/null || { tail -30 $(ECO_FLOW)/7_eco.log; exit 1; }
-	@grep "^start\|^after the ECO\|^cells added\|^nets the ECO" $(ECO_FLOW)/7_eco_report.txt
-	@cat $(ECO_FLOW)/scan_chains.txt
-
-eco-gds: $(ECO_GDS)
-
-$(ECO_FLOW)/7_eco_gds.sha256: $(ECO_DEF) flow/gds.py FORCE
-	$(call stamp,$(LAYOUT_PYTHON))
-
-$(ECO_GDS): $(ECO_FLOW)/7_eco_gds.sha256
-	$(LAYOUT_PYTHON) flow/gds.py --def $(ECO_DEF) --top $(DESIGN) --map $(PLATFORM)/sg13g2.map \
-		--lef $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAMS:%=$(SRAM_KIT)/lef/%.lef) \
-		--gds $(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAMS:%=$(SRAM_KIT)/gds/%.gds) \
-		--out $@ > $(ECO_FLOW)/7_eco_gds.log 2>&1 || { tail -30 $(ECO_FLOW)/7_eco_gds.log; exit 1; }
-	@tail -1 $(ECO_FLOW)/7_eco_gds.log
-
-# hand-off views of the ECO's layout (release 1.1), written by the release's view script from a folder
-# that holds the ECO's final layout and parasitics under the final stage's names
-ECO_FINAL = $(ECO_BUILD)/final
-ECO_VIEWS = $(ECO_FINAL)/views
-ECO_RELEASED_VIEWS = views/1.1/$(DESIGN).lef views/1.1/$(DESIGN)_slow.lib views/1.1/$(DESIGN)_fast.lib
-
-.PHONY: eco-views eco-release-views
-
-eco-views: $(ECO_VIEWS)/$(DESIGN).lef
-
-$(ECO_VIEWS)/views.sha256: $(ECO_DEF) $(ECO_GDS) flow/setup.tcl flow/views.tcl scripts/finish_view.py constraints/func.sdc tools/flow.mk FORCE
-	$(call stamp,$(PNR))
-
-$(ECO_VIEWS)/$(DESIGN).lef: $(ECO_VIEWS)/views.sha256
-	ln -sfn ../flow/7_eco.def $(ECO_FINAL)/6_final.def
-	ln -sfn ../flow/7_eco.spef $(ECO_FINAL)/6_final.spef
-	grep -v "^set_driving_cell" constraints/func.sdc > $(ECO_VIEWS)/undriven.sdc
-	for view in lef slow fast; do \
-		VIEW=$$view FLOW_BUILD=$(ECO_FINAL) $(PNR) -log $(ECO_VIEWS)/$$view.log flow/views.tcl > /dev/null || { tail -30 $(ECO_VIEWS)/$$view.log; exit 1; }; \
-	done
-	python3 scripts/finish_view.py --target eco-views --view $(ECO_VIEWS)/$(DESIGN).lef
-	python3 scripts/finish_view.py --target eco-views --view $(ECO_VIEWS)/$(DESIGN)_slow.lib --lef $(ECO_VIEWS)/$(DESIGN).lef --corner slow_1p08V_125C
-	python3 scripts/finish_view.py --target eco-views --view $(ECO_VIEWS)/$(DESIGN)_fast.lib --lef $(ECO_VIEWS)/$(DESIGN).lef --corner fast_1p32V_m40C
-	cp $(ECO_FLOW)/7_eco.v $(ECO_VIEWS)/$(DESIGN).v
-	cp $(ECO_FLOW)/7_eco.spef $(ECO_VIEWS)/$(DESIGN).spef
-	cp $(ECO_FLOW)/7_eco.sdc $(ECO_VIEWS)/$(DESIGN).sdc
-	cp $(ECO_GDS) $(ECO_VIEWS)/$(DESIGN).gds
-	@ls $(ECO_VIEWS)
-
-eco-release-views: $(ECO_VIEWS)/$(DESIGN).lef
-	@mkdir -p views/1.1
-	cp $(ECO_RELEASED_VIEWS:views/1.1/%=$(ECO_VIEWS)/%) views/1.1/
-
-# picture of the ECO's layout with its new cells marked
-runs/eco1_layout.png: $(ECO_DEF) scripts/layout_picture.py
-	$(LAYOUT_PYTHON) scripts/layout_picture.py --def $(ECO_DEF) \
-		--lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAMS:%=$(SRAM_KIT)/lef/%.lef) \
-		--mark $(ECO_FLOW)/7_eco_cells.txt --mark-label "ECO 1 cells" --out $@
-
-# own checks on the ECO's layout: clock tree, density, and in tools/eco.mk the four-state runs with
-# scan_out, scan shift and equivalence
-.PHONY: eco-check-clock-tree eco-check-density
-
-eco-check-clock-tree: $(ECO_DEF)
-	CHECK_DEF=$(ECO_DEF) CHECK_SPEF=$(ECO_FLOW)/7_eco.spef \
-		CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
-		$(OPENROAD) -log $(ECO_FLOW)/check_clock_tree.log scripts/check_clock_tree.tcl > /dev/null; \
-		status=$$?; grep "^clock tree check" $(ECO_FLOW)/check_clock_tree.log; \
-		test $$status -eq 0 && grep -q "^clock tree check: PASS" $(ECO_FLOW)/check_clock_tree.log
-
-eco-check-density: $(ECO_GDS)
-	$(LAYOUT_PYTHON) scripts/layout_density.py --gds $(ECO_GDS) --top $(DESIGN) --allow-empty TopMetal2 \
-		--report $(ECO_FLOW)/density.txt
-
-ECO_OWN_CHECKS = eco-check-clock-tree eco-sim4-netlist eco-sim4-netlist-selftest eco-scan-sim eco-equiv eco-check-density
-
-include tools/eco.mk

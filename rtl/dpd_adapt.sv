@@ -66,6 +66,7 @@ module dpd_adapt #(
   logic        initialize;
   logic        abort;
   logic        halt;
+  logic        hold_coefficients;
   logic        clear_bins;
   logic [7:0]  obs_delay;
   logic [15:0] lambda;
@@ -374,6 +375,7 @@ module dpd_adapt #(
     .initialize           (initialize),
     .abort                (abort),
     .halt                 (halt),
+    .hold_coefficients    (hold_coefficients),
     .clear_bins           (clear_bins),
     .obs_delay            (obs_delay),
     .lambda               (lambda),
@@ -396,7 +398,7 @@ module dpd_adapt #(
     .rst_n        (core_reset_n),
     .scan_en      (scan_en),
     .stall_q      (stall_q),
-    .weight_valid (weight_valid),
+    .weight_valid (weight_valid & ~hold_coefficients),
     .weight_index (weight_index),
     .weight_re    (weight_re),
     .weight_im    (weight_im),

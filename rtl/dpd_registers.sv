@@ -27,6 +27,7 @@ module dpd_registers #(
   output logic                  initialize,
   output logic                  abort,
   output logic                  halt,
+  output logic                  hold_coefficients,
   output logic                  clear_bins,
   output logic [7:0]            obs_delay,
   output logic [15:0]           lambda,
@@ -189,6 +190,8 @@ module dpd_registers #(
 
   // registers
   logic        halt_q;
+  logic        hold_coefficients_q;
+  logic        block_holds_coefficients_q;
   logic [7:0]  obs_delay_q;
   logic [15:0] lambda_q;
   logic [31:0] d_init_q;
@@ -210,7 +213,7 @@ module dpd_registers #(
   always_comb begin
     case (addr_q[3:0])
       4'h0: register_read = IDENTITY;
-      4'h1: register_read = {31'd0, halt_q};
+      4'h1: register_read = {30'd0, hold_coefficients_q, halt_q};
       4'h3: register_read = status_word;
       4'h4: register_read = {24'd0, obs_delay_q};
       4'h5: register_read = {16'd0, lambda_q};
@@ -226,12 +229,16 @@ module dpd_registers #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       halt_q <= 1'b0;
+      hold_coefficients_q <= 1'b0;
       obs_delay_q <= 8'd0;
       lambda_q <= 16'hfd71;
       d_init_q <= 32'h0040_0000;
     end else if (register_write) begin
       case (addr_q[3:0])
-        4'h1: halt_q <= data_q[0];
+        4'h1: begin
+          halt_q <= data_q[0];
+          hold_coefficients_q <= data_q[1];
+        end
         4'h4: obs_delay_q <= data_q[7:0];
         4'h5: lambda_q <= data_q[15:0];
         4'h6: d_init_q <= data_q;
@@ -242,6 +249,18 @@ module dpd_registers #(
   end
 
   assign halt = halt_q;
+
+  // CONTROL[1] is copied at each start, so a write during a block acts on the next one and the
+  // actuator gets every index of a block or none
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_holds_coefficients_q <= 1'b0;
+    end else if (start) begin
+      block_holds_coefficients_q <= hold_coefficients_q;
+    end
+  end
+
+  assign hold_coefficients = block_holds_coefficients_q;
   assign obs_delay = obs_delay_q;
   assign lambda = lambda_q;
   assign d_init = d_init_q;

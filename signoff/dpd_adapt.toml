@@ -25,9 +25,9 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched into nine chains after the floorplan, so the synthesized netlist has none"
+reason = "scan flops are swapped in and stitched into nine chains after the floorplan, so the synthesized netlist has none. scan_out is compared: outside test mode each chain output is gated with test_mode, as the RTL does"
 
 [[crossing]]
 scheme = "synchroniser"
