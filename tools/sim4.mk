@@ -1,6 +1,7 @@
 SIM = poppy sim --threads 4
 SIM4_BUILD = build/sim4
 SIM4_CHECKER = tests/known_outputs.sv
+SCAN_OUT_CHECKER = tests/known_scan_out.sv
 
 BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])' 2>/dev/null)
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
@@ -21,19 +22,19 @@ sim4:
 		&& grep -q "^known outputs: [1-9][0-9]* core_clk and [1-9][0-9]* ring_clk cycles checked, 0 unknown" $(SIM4_BUILD)/workload.log
 
 # the routed netlist from an unknown start with the kit's cell models and no timing, in the workload
-# run and in the run that resets both domains in mid-run. scan_out is left out: in functional mode it
-# shows the last flop of its chain, a datapath register without reset, and carries no control
+# run and in the run that resets both domains in mid-run; scan_out must stay at 0 outside test mode
 NETLIST_SIM = $(SIM) -f tools/sim4.f -nospecify
 SIM4_NETLIST = build/flow/6_final.v
 SIM4_NETLIST_BUILD = build/scan/sim4
 RESET_RUN := $(shell python3 -c 'import json; print([p for p in json.load(open("design.json"))["bench"]["plusargs"] if "+test=reset_both" in p.split()][0])' 2>/dev/null)
 
 define sim4_netlist_run
-$(NETLIST_SIM) --top $(BENCH_TOP) $(1) $(BENCH_FILES) $(SIM4_CHECKER) \
+$(NETLIST_SIM) --top $(BENCH_TOP) $(1) $(BENCH_FILES) $(SIM4_CHECKER) $(SCAN_OUT_CHECKER) \
 	$(2) +period_ns=$(CORE_PERIOD) > $(3) 2>&1; \
-	status=$$?; grep -m 3 "^ERROR" $(3); grep "^BENCH\|^known" $(3); \
+	status=$$?; grep -m 3 "^ERROR" $(3); grep "^BENCH\|^known\|^scan outputs" $(3); \
 	test $$status -eq 0 && grep -q "^BENCH PASS" $(3) \
-	&& grep -q "^known outputs: [1-9][0-9]* core_clk and [1-9][0-9]* ring_clk cycles checked, 0 unknown" $(3)
+	&& grep -q "^known outputs: [1-9][0-9]* core_clk and [1-9][0-9]* ring_clk cycles checked, 0 unknown" $(3) \
+	&& grep -q "^scan outputs: [1-9][0-9]* core_clk cycles checked, 0 not at 0" $(3)
 endef
 
 .PHONY: sim4-netlist sim4-netlist-selftest
