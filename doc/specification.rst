@@ -506,41 +506,83 @@ synchronized level arrives.
 Floorplan
 ---------
 
-The outline is fixed at the RTL freeze. The scan-inserted netlist of the
+The outline is fixed at the RTL freeze of release 1.0 and kept since. The scan-inserted netlist of the
 frozen RTL covers 1,461,258 um2 of standard cells and 291,166 um2 of SRAM,
 and a starting utilization of 53% at an aspect ratio of 1.5:1, with the wide
 side east-west, gives a core of 2,225.28 x 1,485.54 um. The die adds 10.08 um
 east and west and 11.34 um north and south for the pins and the ends of the
 grid, so it is 2,245.44 x 1,508.22 um (3,386,618 um2).
 
+The floorplan follows the data flow. The reference stream enters at the
+west edge and the observation stream at the east edge. Binning reads both
+capture buffers, the basis generator reads the reference buffer and feeds
+both lanes and the boundary cell, and each lane reads and writes only its
+own bank. Each lane therefore forms one tile with its bank on the west side
+of the core, lane 0 in the north half and lane 1 in the south half, and the
+units that serve both lanes sit east of the tiles at mid-height.
+
 ================= ============ ============================================================
 macro             size (um)    place
 ================= ============ ============================================================
-lane 0 bank       596 x 119    northwest corner, pins facing south
-lane 1 bank       596 x 119    southwest corner, mirrored so that its pins face north
+lane 0 bank       596 x 119    north edge, 160 um east of the northwest corner, pins facing
+                               south into lane 0
+lane 1 bank       596 x 119    south edge, 160 um east of the southwest corner, mirrored so
+                               that its pins face north into lane 1
+reference buffer  417 x 119    north edge, 80 um east of the lane 0 bank, pins facing south
+                               towards the basis generator and binning
 bin memory        784 x 64     north edge, 100 um short of the northeast corner, pins south
-reference buffer  417 x 119    south edge, 80 um east of the lane 1 bank, pins north
-observation       417 x 119    east edge at mid-height, pins north towards binning
-buffer
+observation       417 x 119    east edge at mid-height, mirrored so that its pins face north
+buffer                         towards binning
 ================= ============ ============================================================
 
 Every macro is flush with the core edge and has a 40 um halo without cell
-rows. The reference stream and the coefficient port lie on the west edge
-between the two banks, in the actuator's order, and the observation stream
-on the east edge above the observation buffer. The ring, both resets,
-``ring_clk``, ``scan_en``, ``test_mode`` and the scan ports lie on the south
-edge east of the reference buffer, and ``core_clk`` on the north edge at the
-northeast corner. The 100 um column kept free west of that corner carries
-the clock trunk. Signals route on Metal2 to Metal5.
+rows. The reasons for each place are these.
 
-Each lane's rotation multiply-add and read registers sit beside its bank.
-The placer puts the lanes' inner-product accumulators east of the banks,
-next to the boundary cell that reads them (see the run records in runs/),
-so the long wires land on the write word into the accumulators.
+* Each bank is centred on the 1,000 um wide tile of its lane, so that every
+  register of the lane lies within about 800 um of the bank, and its pins
+  face the lane's read registers.
+* Each lane tile is a placement region that holds every cell of the lane:
+  its registers, clock gates and the logic whose loads are all registers of
+  that lane. Synthesis flattens the design and names only registers after
+  their unit, so the members are taken from the synthesized netlist, by
+  following each logic cell to the registers it feeds. The tiles are
+  1,000 um wide and 657 um high (lane 0 from the north core edge, lane 1
+  from the south one) and leave a band of 172 um between them. The regions
+  are inclusive, so that other cells may use their free room. This keeps
+  the reference and coefficient port registers at the west pins, which lie
+  on the tiles' west edge.
+* The inner-product accumulators are part of their lane's tile. Only the
+  60-bit column sum that the boundary cell reads leaves the lane, and the
+  lane input registers take the 48-bit rotation parameters and the 32-bit
+  basis term at the tile's edge. The long wires of the stall and the two
+  broadcasts thus end on the lanes' input registers, not inside the lanes.
+* The boundary cell lies between the two lanes, east of both tiles at
+  mid-height, where their regions meet. It reads a column sum from each
+  lane and sends each lane its parameters, so both lanes are equally near.
+  The sequencer, which drives the stall and the lanes' slots, sits beside
+  it.
+* The reference buffer stands on the north edge east of the lane 0 bank.
+  The basis generator lies south of it, between the reference buffer and
+  the lanes, and reads a sample from the buffer for each update.
+* Binning lies in the northeast quarter between the two streams, that is
+  between the reference buffer, the bin memory and the observation buffer.
+* Capture's input registers sit at their pins on the west and east edges.
+  The ring node and the register file sit behind the south pins.
+
+The pins keep the places that they had in releases 1.0 and 1.1, so that the
+block is a drop-in for the top. The reference stream and the coefficient
+port lie on the west edge between the heights of the two banks, in the
+actuator's order, and the observation stream on the east edge above the
+observation buffer. The ring, both resets, ``ring_clk``, ``scan_en``,
+``test_mode`` and the scan ports lie on the south edge, from 1,093 um east
+of the southwest core corner to 10 um short of the southeast one, and
+``core_clk`` on the north edge at the northeast corner. The 100 um column
+kept free west of that corner carries the clock trunk. Signals route on
+Metal2 to Metal5.
 
 The grid has Metal1 rails on every row and vertical TopMetal1 straps 2.2 um
 wide at a 75.6 um pitch over the whole core, which end at the die edge as
-the block's VDD and VSS pins. Over each SRAM, horizontal Metal5 straps 1.8 um
+the block's VDD and VSS pins. Over each SRAM, wherever it stands, horizontal Metal5 straps 1.8 um
 wide at a 10.08 um pitch cross the macro's Metal4 supply pins, so that a VDD
 strap crosses the 18.9 um VDDARRAY! stretch of the shortest macro, and join
 the TopMetal1 straps above.
@@ -549,10 +591,10 @@ Clock tree
 ----------
 
 The ``core_clk`` pin is at the northeast corner, while most registers and
-both banks lie in the west half. Six ``sg13g2_buf_16`` trunk buffers, one
+both banks lie in the west half. Trunk buffers (``sg13g2_buf_16``), one
 every 400 um at most, carry the clock from the pin south through the free
-column and then straight to the centre of the 11,439 register and SRAM
-clock pins. The tree is built from the trunk's last net with a skew bound
+column and then straight to the centre of the register and SRAM clock
+pins, which the lane tiles draw west. The tree is built from the trunk's last net with a skew bound
 of 0.3 ns and clusters of eight, which the library's fanout limit of 8
 requires. The SRAMs hang on leaf buffers of the register tree and are
 clocked no later than the registers that capture their read data. The
