@@ -44,7 +44,13 @@ $(NETLIST): $(BUILD)/synth/inputs.sha256
 # floorplan, scan flops and power grid
 floorplan: $(PDN_DEF)
 
-$(BUILD)/2_1_floorplan.sha256: $(NETLIST) flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl constraints/func.sdc tools/flow.mk FORCE
+# the cells of each lane, from the registers that each logic cell feeds, for the lanes' placement regions
+$(BUILD)/2_1_lane_cells.txt: $(NETLIST) scripts/lane_members.py scripts/netlist_graph.py
+	python3 scripts/lane_members.py --netlist $(NETLIST) \
+		--liberty $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAMS:%=$(SRAM_KIT)/lib/%_slow_1p08V_125C.lib) \
+		--lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAMS:%=$(SRAM_KIT)/lef/%.lef) --out $@
+
+$(BUILD)/2_1_floorplan.sha256: $(NETLIST) $(BUILD)/2_1_lane_cells.txt flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl constraints/func.sdc tools/flow.mk FORCE
 	$(call stamp,$(PNR))
 
 $(FLOORPLAN_DEF): $(BUILD)/2_1_floorplan.sha256
@@ -95,10 +101,23 @@ check-floorplan-selftest: $(PLACE_DEF)
 		echo "$$name: refused as expected ($$reason)"; \
 	done
 
+# every register of a lane within 1,000 um of its own bank, on the placed and on the final layout
+LANE_LIMIT = 1000
+.PHONY: check-lanes check-lanes-placed check-lanes-selftest check-drop-in check-drop-in-selftest
+
+check-lanes-placed: $(PLACE_DEF)
+	python3 scripts/check_lane_placement.py --limit $(LANE_LIMIT) $(PLACE_DEF) $(BUILD)/check_lanes_placed.txt
+
+check-lanes: $(FINAL_DEF)
+	python3 scripts/check_lane_placement.py --limit $(LANE_LIMIT) $(FINAL_DEF) $(BUILD)/check_lanes.txt
+
+check-lanes-selftest:
+	python3 scripts/check_lane_placement.py --selftest
+
 early: $(PLACE_DEF)
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACE_DEF)
 
-flow-ci: place equiv flow-check check-floorplan check-floorplan-selftest early
+flow-ci: place equiv flow-check check-floorplan check-floorplan-selftest check-lanes-placed check-lanes-selftest early
 
 # the test command of CI: function checks of sign-off, the unit testbenches, then the flow through placement
 bench:
@@ -121,7 +140,7 @@ runs/layout.png: $(FINAL_DEF) scripts/layout_picture.py
 # clock trees and timing repair
 cts: $(CTS_DEF)
 
-$(BUILD)/4_cts.sha256: $(PLACE_DEF) flow/setup.tcl flow/cts.tcl constraints/func.sdc tools/flow.mk FORCE
+$(BUILD)/4_cts.sha256: $(PLACE_DEF) flow/setup.tcl flow/cts.tcl flow/clock_gate_split.tcl constraints/func.sdc tools/flow.mk FORCE
 	$(call stamp,$(PNR))
 
 $(CTS_DEF): $(BUILD)/4_cts.sha256
@@ -132,7 +151,7 @@ $(CTS_DEF): $(BUILD)/4_cts.sha256
 # global and detailed routing, antennas and fill
 route: $(ROUTE_DEF)
 
-$(BUILD)/5_route.sha256: $(CTS_DEF) flow/setup.tcl flow/route.tcl constraints/func.sdc tools/flow.mk FORCE
+$(BUILD)/5_route.sha256: $(CTS_DEF) flow/setup.tcl flow/route.tcl flow/sram_clock.tcl constraints/func.sdc tools/flow.mk FORCE
 	$(call stamp,$(PNR))
 
 $(ROUTE_DEF): $(BUILD)/5_route.sha256
@@ -226,6 +245,20 @@ $(VIEWS)/$(DESIGN).lef: $(VIEWS)/views.sha256
 	cp $(FINAL_GDS) $(VIEWS)/$(DESIGN).gds
 	@ls $(VIEWS)
 
+# drop-in: the abstract's outline and pins equal release 1.1's, taken from its release commit
+RELEASE_1_1 = 917cc2b
+REFERENCE_LEF = build/checks/$(DESIGN)_1.1.lef
+
+$(REFERENCE_LEF):
+	@mkdir -p $(@D)
+	git show $(RELEASE_1_1):views/1.1/$(DESIGN).lef > $@.tmp && mv $@.tmp $@
+
+check-drop-in: $(REFERENCE_LEF) $(VIEWS)/$(DESIGN).lef
+	python3 scripts/check_drop_in.py $(REFERENCE_LEF) $(VIEWS)/$(DESIGN).lef
+
+check-drop-in-selftest: $(REFERENCE_LEF)
+	python3 scripts/check_drop_in.py --selftest $(REFERENCE_LEF)
+
 # the abstract and timing models as released, compared with the built ones by sign-off
 RELEASED_VIEWS = views/$(DESIGN).lef views/$(DESIGN)_slow.lib views/$(DESIGN)_fast.lib
 
@@ -234,10 +267,12 @@ release-views: $(VIEWS)/$(DESIGN).lef
 	cp $(RELEASED_VIEWS:views/%=$(VIEWS)/%) views/
 
 # the whole sign-off from a clean checkout: layout to GDS and views, the sign-off command, then the
-# project's own checks (floorplan and scan, clock tree, four-state and scan shift simulations, density, unit testbenches)
+# project's own checks (floorplan and scan, clock tree, four-state and scan shift simulations, density, unit testbenches,
+# lane placement and drop-in)
 OWN_CHECKS = check-floorplan check-floorplan-selftest check-clock-tree check-clock-tree-selftest \
 	sim4 sim4-netlist sim4-netlist-selftest scan-sim scan-sim-selftest equiv equiv-selftest \
-	check-density check-density-selftest unit unit-selftest
+	check-density check-density-selftest unit unit-selftest \
+	check-lanes check-lanes-selftest check-drop-in check-drop-in-selftest
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 signoff: gds views

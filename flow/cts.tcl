@@ -27,6 +27,8 @@ proc clock_sinks {net} {
     return $sinks
 }
 
+source flow/clock_gate_split.tcl
+
 # centre of the core_clk registers and SRAMs
 set clock_port [$block findBTerm core_clk]
 set sinks [clock_sinks [$clock_port getNet]]

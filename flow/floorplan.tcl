@@ -84,24 +84,25 @@ proc macro_size {inst} {
     list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
 }
 
-# north edge: lane 0 bank at the west corner, bin memory short of the clock corner, both pins facing south
+# lane banks at the west, each centred on its lane's tile, pins facing the lane
 set lane0_bank [find_macro RM_IHPSG13_1P_256x48_c2_bm_bist {g_lane\[0\]\.u_lane\.u_bank\.u_macro}]
-lassign [macro_size $lane0_bank] width height
-place_macro -macro_name [$lane0_bank getName] -location [list $core_left [expr {$core_top - $height}]] -orientation R0 -exact
+lassign [macro_size $lane0_bank] bank_width bank_height
+set bank_left [expr {$core_left + $bank_offset}]
+place_macro -macro_name [$lane0_bank getName] -location [list $bank_left [expr {$core_top - $bank_height}]] -orientation R0 -exact
+
+set lane1_bank [find_macro RM_IHPSG13_1P_256x48_c2_bm_bist {g_lane\[1\]\.u_lane\.u_bank\.u_macro}]
+place_macro -macro_name [$lane1_bank getName] -location [list $bank_left $core_bottom] -orientation MX -exact
+
+# north edge: reference buffer east of the lane 0 bank, bin memory short of the clock corner, pins south
+set reference_buffer [find_macro RM_IHPSG13_1P_256x32_c2_bm_bist {u_capture\.u_ref_buffer\.u_macro}]
+lassign [macro_size $reference_buffer] reference_width height
+place_macro -macro_name [$reference_buffer getName] \
+    -location [list [expr {$bank_left + $bank_width + 2 * $macro_halo}] [expr {$core_top - $height}]] -orientation R0 -exact
 
 set bin_memory [find_macro RM_IHPSG13_1P_64x64_c2_bm_bist {u_binning\.u_bin_memory\.u_macro}]
 lassign [macro_size $bin_memory] width height
 place_macro -macro_name [$bin_memory getName] \
     -location [list [expr {$core_right - $clock_corner_clearance - $width}] [expr {$core_top - $height}]] -orientation R0 -exact
-
-# south edge: lane 1 bank at the west corner, reference buffer east of it, both mirrored so that their pins face north
-set lane1_bank [find_macro RM_IHPSG13_1P_256x48_c2_bm_bist {g_lane\[1\]\.u_lane\.u_bank\.u_macro}]
-lassign [macro_size $lane1_bank] lane_width height
-place_macro -macro_name [$lane1_bank getName] -location [list $core_left $core_bottom] -orientation MX -exact
-
-set reference_buffer [find_macro RM_IHPSG13_1P_256x32_c2_bm_bist {u_capture\.u_ref_buffer\.u_macro}]
-set reference_left [expr {$core_left + $lane_width + 2 * $macro_halo}]
-place_macro -macro_name [$reference_buffer getName] -location [list $reference_left $core_bottom] -orientation MX -exact
 
 # east edge: observation buffer at mid-height, mirrored so that its pins face north towards binning
 set observation_buffer [find_macro RM_IHPSG13_1P_256x32_c2_bm_bist {u_capture\.u_obs_buffer\.u_macro}]
@@ -117,8 +118,35 @@ foreach inst [$block getInsts] {
     }
 }
 
-# halos
+# halos, and no rows in a channel between two halos that is too narrow for the grid's straps; its rails
+# would need a strap of their own
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+set macro_boxes [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]} }]
+set halo_dbu [ord::microns_to_dbu $macro_halo]
+set narrow_dbu [ord::microns_to_dbu $narrow_channel]
+set removed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set left_macro 0
+    set right_macro 0
+    foreach macro $macro_boxes {
+        if {[$box yMax] <= [$macro yMin] - $halo_dbu || [$box yMin] >= [$macro yMax] + $halo_dbu} {
+            continue
+        }
+        if {abs([$macro xMax] + $halo_dbu - [$box xMin]) <= 1} {
+            set left_macro 1
+        }
+        if {abs([$box xMax] - ([$macro xMin] - $halo_dbu)) <= 1} {
+            set right_macro 1
+        }
+    }
+    if {$left_macro && $right_macro && [$box xMax] - [$box xMin] < $narrow_dbu} {
+        odb::dbRow_destroy $row
+        incr removed
+    }
+}
+puts "floorplan: $removed rows removed from narrow channels between macros"
+
 
 # pins, each bus from its top bit down
 proc bus_bits {bus width} {
@@ -139,8 +167,8 @@ for {set chain 0} {$chain < $core_chains + $ring_chains} {incr chain} {
 }
 
 # west: actuator's order from north to south, over the band between the lane banks
-set band_top [expr {$core_top - [lindex [macro_size $lane0_bank] 1] - $macro_halo}]
-set band_bottom [expr {$core_bottom + [lindex [macro_size $lane1_bank] 1] + $macro_halo}]
+set band_top [expr {$core_top - $bank_height - $macro_halo}]
+set band_bottom [expr {$core_bottom + $bank_height + $macro_halo}]
 set pitch [expr {($band_top - $band_bottom) / [llength $west_pins]}]
 set y [expr {$band_top - $pitch / 2}]
 foreach pin $west_pins {
@@ -156,8 +184,8 @@ foreach pin $east_pins {
     set y [expr {$y - $pitch}]
 }
 
-# south: ring, resets, test and ring_clk east of the reference buffer
-set south_left [expr {$reference_left + [lindex [macro_size $reference_buffer] 0]}]
+# south: ring, resets, test and ring_clk at release 1.1's places, which began where its reference buffer ended
+set south_left [expr {$core_left + $bank_width + 2 * $macro_halo + $reference_width}]
 set south_right [expr {$core_right - 10.0}]
 set pitch [expr {($south_right - $south_left) / [llength $south_pins]}]
 set x [expr {$south_left + $pitch / 2}]
@@ -176,5 +204,43 @@ foreach bterm [$block getBTerms] {
 }
 
 source flow/scan_swap.tcl
+
+# lane tiles, after the scan flops are in: an inclusive region for each lane, lane 0 from the north edge and lane 1 from the south,
+# holding the cells that the synthesized netlist gives each lane
+set members [dict create]
+set lane_file [open $build_dir/2_1_lane_cells.txt]
+while {[gets $lane_file line] >= 0} {
+    lassign $line lane name
+    dict lappend members $lane $name
+}
+close $lane_file
+if {[dict size $members] != 2} {
+    error "floorplan: the lane cell list names [dict size $members] lanes, not 2"
+}
+set tiles [dict create \
+    0 [list $core_left [expr {$core_top - $tile_height}] [expr {$core_left + $tile_width}] $core_top] \
+    1 [list $core_left $core_bottom [expr {$core_left + $tile_width}] [expr {$core_bottom + $tile_height}]]]
+foreach lane {0 1} bank [list $lane0_bank $lane1_bank] {
+    set in_strip [dict create]
+
+    # the lane's tile, for every other cell of the lane
+    set region [odb::dbRegion_create $block "lane$lane"]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[lmap value [dict get $tiles $lane] {ord::microns_to_dbu $value}]
+    set group [odb::dbGroup_create $region "lane${lane}_cells"]
+    set count 0
+    foreach name [dict get $members $lane] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "floorplan: lane $lane cell $name is not in the netlist"
+        }
+        if {[dict exists $in_strip [$inst getName]]} {
+            continue
+        }
+        $group addInst $inst
+        incr count
+    }
+    puts [format "floorplan: lane %d tile %s um, %d cells" $lane [dict get $tiles $lane] $count]
+}
 
 write_def $build_dir/2_1_floorplan.def

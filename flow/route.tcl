@@ -20,8 +20,10 @@ report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
 
-# repair on the global routes
+# SRAM clocks and repair on the global routes
 global_route -start_incremental
+set clock_buffers 1
+source flow/sram_clock.tcl
 keep_port_buffers
 repair_design
 repair_timing -setup -hold -hold_margin $hold_margin
@@ -51,6 +53,29 @@ filler_placement $fill_cells
 connect_supplies
 
 detailed_route -output_drc $build_dir/5_2_route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer $top_signal_layer -verbose 1
+
+# clock rounds on extracted wires: the same SRAM and gate moves as on the global routes, now from the
+# routed arrivals, with only the moved clock pins routed again
+set clock_buffers 0
+for {set round 1} {$round <= $clock_rounds} {incr round} {
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $build_dir/5_2_clock_round.spef
+    read_spef $build_dir/5_2_clock_round.spef
+    puts "clock round $round"
+    global_route -start_incremental
+    source flow/sram_clock.tcl
+    foreach name [lsort -unique $clock_touched] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    if {[llength $clock_touched] == 0} {
+        break
+    }
+    detailed_route -output_drc $build_dir/5_2_route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer $top_signal_layer -verbose 1
+}
 check_antennas -report_file $build_dir/5_2_antennas.rpt
 connect_supplies
 

@@ -76,6 +76,12 @@ set core_margin_y 11.34
 set macro_halo 40.0
 set clock_corner_clearance 100.0
 
+# lane tiles on the west side
+set tile_width 1000.0
+set tile_height 657.0
+set bank_offset 160.0
+set narrow_channel 75.6
+
 # scan
 set core_chains 8
 set ring_chains 1
@@ -88,6 +94,23 @@ set trunk_cell sg13g2_buf_16
 set trunk_spacing 400.0
 set clock_skew_bound 0.3
 set clock_cluster_size 8
+
+# clock gates with a few dozen registers get a copy for each group of eight
+set clock_gate_cell sg13g2_slgcp_1
+set gate_group_size 8
+set gate_split_limit 64
+
+# each SRAM clocked at least 50 ps before its read registers and within 0.55 ns of the latest register
+set sram_clock_lead 0.05
+set sram_skew_aim 0.55
+set sram_clock_reach 900.0
+# a moved clock pin waits about 0.12 ns for each mm of wire from its new driver
+set sram_clock_wire_delay 0.00012
+# or through a buffer at its pin
+set sram_clock_buffer sg13g2_buf_4
+set sram_clock_buffer_delay 0.14
+set max_clock_fanout 8
+set clock_rounds 2
 set hold_margin 0.1
 
 # routing

@@ -50,10 +50,10 @@ if {abs($core_width / $core_height - 1.5) > 0.01} {
 
 # macros: instance, flush edges, side that the pins face
 set plan {
-    {g_lane\[0\]\.u_lane\.u_bank\.u_macro} {north west} south
+    {g_lane\[0\]\.u_lane\.u_bank\.u_macro} {north} south
     {u_binning\.u_bin_memory\.u_macro} {north} south
-    {g_lane\[1\]\.u_lane\.u_bank\.u_macro} {south west} north
-    {u_capture\.u_ref_buffer\.u_macro} {south} north
+    {g_lane\[1\]\.u_lane\.u_bank\.u_macro} {south} north
+    {u_capture\.u_ref_buffer\.u_macro} {north} south
     {u_capture\.u_obs_buffer\.u_macro} {east} north
 }
 set macros {}
