@@ -118,6 +118,42 @@ foreach inst [$block getInsts] {
     }
 }
 
+# each tied SRAM input gets a tie cell of its own beside the macro: one tie cell holds every SRAM's
+# mask, delay and BIST inputs after synthesis, and its net would cross the die
+set ties 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal]} {
+            continue
+        }
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^sg13g2_tie(hi|lo)$} [[$driver getMaster] getName] -> value]} {
+            continue
+        }
+        set master [[ord::get_db] findMaster sg13g2_tie$value]
+        set pin_name [string map {[ _ ] ""} [[$iterm getMTerm] getName]]
+        set tie [odb::dbInst_create $block $master "[$macro getName]_tie_$pin_name"]
+        set tie_net [odb::dbNet_create $block "[$macro getName]_tie_net_$pin_name"]
+        $iterm disconnect
+        $iterm connect $tie_net
+        [$tie findITerm [expr {$value eq "hi" ? "L_HI" : "L_LO"}]] connect $tie_net
+        set pin_box [$iterm getBBox]
+        $tie setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        $tie setPlacementStatus PLACED
+        incr ties
+    }
+}
+puts "floorplan: $ties tie cells beside the SRAMs' tied inputs"
+
 # halos, and no rows in a channel between two halos that is too narrow for the grid's straps; its rails
 # would need a strap of their own
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -23,6 +23,7 @@ report_worst_slack -min -digits 3
 # SRAM clocks and repair on the global routes
 global_route -start_incremental
 set clock_buffers 1
+set clock_later 1
 source flow/sram_clock.tcl
 keep_port_buffers
 repair_design
@@ -54,9 +55,11 @@ connect_supplies
 
 detailed_route -output_drc $build_dir/5_2_route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer $top_signal_layer -verbose 1
 
-# clock rounds on extracted wires: the same SRAM and gate moves as on the global routes, now from the
-# routed arrivals, with only the moved clock pins routed again
+# clock rounds on extracted wires: the same SRAM moves as on the global routes, now from the routed
+# arrivals, with only the moved clock pins routed again. A macro may only be clocked earlier here, since
+# hold into the SRAMs was repaired on the global routes
 set clock_buffers 0
+set clock_later 0
 for {set round 1} {$round <= $clock_rounds} {incr round} {
     extract_parasitics -ext_model_file $extraction_rules
     write_spef $build_dir/5_2_clock_round.spef

@@ -121,7 +121,18 @@ foreach chain $chains {
     if {$tied ne "NULL" && [load_count $tied] == 0} {
         remove_drivers $tied
     }
-    $scan_out connect $previous
+
+    # the chain's end reaches its port through an AND with test_mode, so that scan_out stays at 0
+    # outside test mode, as the RTL ties it
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] "scan_out_gate_$chain_index"]
+    set gated [odb::dbNet_create $block "scan_out_gated_$chain_index"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [[$block findBTerm test_mode] getNet]
+    [$gate findITerm X] connect $gated
+    $scan_out connect $gated
+    lassign [[lindex $chain end] getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
 
     set first [lindex $chain 0]
     set last [lindex $chain end]

@@ -127,6 +127,9 @@ foreach inst [$block getInsts] {
         set time [expr {[pin_arrival "[$driver_inst getName]/[[[lindex $driver 0] getMTerm] getName]"] + $reach * $sram_clock_wire_delay}]
         foreach buffered [expr {$clock_buffers ? {0 1} : {0}}] {
             set at [expr {$time + $buffered * $sram_clock_buffer_delay}]
+            if {!$clock_later && $at > $own} {
+                continue
+            }
             set cost [expr {10 * max(0.0, $low - $at, $at - $high) + abs($at - $middle) + $reach / 10000.0}]
             if {$cost < $best_cost} {
                 set best $net

@@ -158,3 +158,14 @@ built = "build/flow/views/dpd_adapt_slow.lib"
 [[rebuilt]]
 committed = "views/dpd_adapt_fast.lib"
 built = "build/flow/views/dpd_adapt_fast.lib"
+
+# release 2.0's own targets, set before its first whole run and derived in the record of its floorplan:
+# power below release 1.1's 91.04 mW (run 13) on the same workload, and no more synthesized cells than
+# release 1.1's 86,996, since the RTL gains nothing but ECO 1
+[[goal]]
+figure = "power_mw"
+max = 91.03
+
+[[goal]]
+figure = "synth_cells"
+max = 86996
