@@ -232,6 +232,26 @@ proc clock_port {iterm} {
     }
     return ""
 }
+# the port that drives a net, through buffers
+proc scan_port_net {net} {
+    for {set depth 0} {$depth < 8} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^sg13g2_buf} [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
 # the scan data pins and scan outputs that a net reaches through buffers and inverters, with the
 # count of inversions on the way, since the layout's repairs may put inverter pairs into a chain
 proc scan_loads {net {inversions 0}} {
@@ -252,6 +272,12 @@ proc scan_loads {net {inversions 0}} {
         } elseif {[regexp {^sg13g2_(buf|dlygate|inv)} $master kind]} {
             set output [lindex [lmap out [$inst getITerms] { expr {[$out isOutputSignal] ? $out : [continue]} }] 0]
             lappend found {*}[scan_loads [$output getNet] [expr {$inversions + [string match *inv $kind]}]]
+        } elseif {$master eq "sg13g2_and2_1" && [string match scan_out_gate_* [$inst getName]]} {
+            # the gate that holds scan_out at 0 outside test mode, whose other input is test_mode
+            set other [$inst findITerm [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]]
+            if {[scan_port_net [$other getNet]] eq "test_mode"} {
+                lappend found {*}[scan_loads [[$inst findITerm X] getNet] $inversions]
+            }
         }
     }
     return $found
