@@ -35,7 +35,7 @@ test_mode           in    1                 bypasses the reset synchronizers, 0 
                                             functional mode
 scan_in             in    9                 chains 0 to 7 on core_clk, chain 8 on
                                             ring_clk
-scan_out            out   9                 chain outputs
+scan_out            out   9                 chain outputs, 0 while test_mode is 0
 =================== ===== ====== ========== ==========================================
 
 Every input is registered at its pin and every output comes from a

@@ -569,6 +569,13 @@ rows. The reasons for each place are these.
 * Capture's input registers sit at their pins on the west and east edges.
   The ring node and the register file sit behind the south pins.
 
+Every tied SRAM input (mask, delay and BIST pins) has a tie cell of its own
+beside the macro, since synthesis ties all of them from one cell. A channel
+between two macro halos that is narrower than the TopMetal1 strap pitch
+(75.6 um) has no rows, so that the grid needs no extra strap there. Each
+scan chain reaches its ``scan_out`` pin through an AND gate with
+``test_mode``, so that the output stays at 0 outside test mode.
+
 The pins keep the places that they had in releases 1.0 and 1.1, so that the
 block is a drop-in for the top. The reference stream and the coefficient
 port lie on the west edge between the heights of the two banks, in the
@@ -594,11 +601,28 @@ The ``core_clk`` pin is at the northeast corner, while most registers and
 both banks lie in the west half. Trunk buffers (``sg13g2_buf_16``), one
 every 400 um at most, carry the clock from the pin south through the free
 column and then straight to the centre of the register and SRAM clock
-pins, which the lane tiles draw west. The tree is built from the trunk's last net with a skew bound
-of 0.3 ns and clusters of eight, which the library's fanout limit of 8
-requires. The SRAMs hang on leaf buffers of the register tree and are
-clocked no later than the registers that capture their read data. The
-limits are 2.7 ns of insertion delay and 0.6 ns of skew at the slow corner.
+pins, which the lane tiles draw west. The tree is built from the trunk's
+last net with a skew bound of 0.3 ns and clusters of eight, which the
+library's fanout limit of 8 requires. The limits are 2.7 ns of insertion
+delay and 0.6 ns of skew at the slow corner.
+
+The accumulator columns of a lane are connected bit by bit across columns,
+so the 30 registers behind one column's clock gate spread over several
+hundred microns. The tree builder balances a gate's clock pin like a
+register's, and a gate with a buffer tree of its own behind it leaves its
+registers late. Before the tree is built, every clock gate of 9 to 64
+registers is therefore copied once for each group of at most eight nearby
+registers, and each copy takes the gate's enable, test enable and clock.
+Gates of more registers (the units' pipeline gates) keep their own trees.
+
+Each SRAM must be clocked before the registers that capture its read data
+and within the skew limit of the other registers. On the global routes, an
+SRAM outside the window from the latest register less 0.55 ns to its first
+read register less 0.05 ns takes its clock from the free, ungated tree net
+within 900 um whose arrival lies nearest the middle of the window, or
+through a buffer beside the macro from such a net. After detailed routing,
+two rounds on extracted wires may move an SRAM's clock earlier, never
+later, since hold into the SRAMs was repaired on the global routes.
 ``ring_clk`` has its own small tree near the south edge.
 
 Scan
