@@ -24,6 +24,16 @@ run commit   stage reached     cells     WNS ns   TNS ns   hold ns  overflow  DR
 11  b6ae5e7  ECO 1, sign-off   87,300+29 +0.279   0        +0.045   0         0     1,553,700       eco1.rst
 12  4b839ce  1.0 only, ECO err 87,300    +0.279   0        +0.045   0         0     1,553,313       release_1_1.rst
 13  917cc2b  release 1.1       87,300+29 +0.279   0        +0.045   0         0     1,553,700       release_1_1.rst
+14  2a07c5c  placement         87,001    -0.260   -3.103   n/a      0.0989    n/a   1,458,226       floorplan_2_0.rst
+15  (19:00)  placement         87,001    -1.075   -66.183  n/a      0.0968    n/a   1,458,226       floorplan_2_0.rst
+16  (19:05)  routed            87,001    +0.454   0        +0.068   0.0969    n/a   n/a             floorplan_2_0.rst
+17  (19:15)  routed            87,001    +0.522   0        +0.067   n/a       n/a   n/a             floorplan_2_0.rst
+18  (19:25)  routed            87,001    +0.586   0        +0.075   n/a       n/a   n/a             floorplan_2_0.rst
+19  (19:40)  routed            87,001    +0.305   0        +0.068   n/a       n/a   n/a             floorplan_2_0.rst
+20  (19:50)  routed            87,001    +0.128   0        +0.083   n/a       n/a   n/a             floorplan_2_0.rst
+21  de435b6  routed, partial   87,001    +0.420   0        +0.066   n/a       n/a   n/a             floorplan_2_0.rst
+22  (20:25)  routed, partial   87,001    +0.373   0        +0.073   n/a       n/a   n/a             floorplan_2_0.rst
+23  d69c551  routed, partial   87,001    +0.251   0        +0.008   0.0976    n/a   n/a             floorplan_2_0.rst
 === ======== ================= ========= ======== ======== ======== ========= ===== =============== =========================
 
 Run 1 was made on the RTL as it stood before its first commit, so its
@@ -50,6 +60,17 @@ copy; its figures are those of release 1.0's configuration. Run 13 is
 the release run of release 1.1, ``make signoff`` on both configurations
 and ``signoff run --release`` on the ECO's from a clean checkout of commit
 917cc2b.
+Runs 14 to 23 are the trials of release 2.0's floorplan, on the RTL with
+ECO 1 folded in (commit 2a07c5c). Their commit column gives the commit that
+holds the change or, for a trial made in the working tree, the time (UTC
+on the day of commit 2a07c5c); their cell count is the synthesized netlist
+as the synthesis report counts it, which is sign-off's count plus the five
+SRAMs. Runs 14 and 15 are placed only, with ideal clocks; runs 16 to 22 are
+timed by the flow on its extracted wires (WNS and hold), and run 23 by the
+sign-off command's partial run (``--only``), with the placer's overflow. The
+trials' records are in ``floorplan_2_0.rst``, and the cause that they start
+from in ``lane_placement.rst``.
+
 ``signoff.csv`` holds the main figures of run 13 for both configurations
 (``dpd_adapt`` and ``dpd_adapt_eco1``), written by the sign-off command's
 ``--record``.
