@@ -380,7 +380,7 @@ module dpd_ring_node_tb;
     expect_transfer(WRITE, 16'h1006, ~value, OK, ~value, "d_init write");
     expect_transfer(READ, 16'h1006, 0, OK, ~value, "d_init read");
     expect_transfer(WRITE, 16'h1001, 32'hffff_ffff, OK, 32'hffff_ffff, "halt write");
-    expect_transfer(READ, 16'h1001, 0, OK, 32'h1, "control read");
+    expect_transfer(READ, 16'h1001, 0, OK, 32'h3, "control read, halt and hold_coefficients");
     if (!halt) begin
       $error("halt not driven");
       errors++;
