@@ -3,7 +3,7 @@ Integration notes
 
 ``dpd_adapt`` is delivered as a hard macro for the SoC top. This document
 gives what the top owner needs to place, connect, time and test it. The
-figures come from the release run recorded in runs/ (run 10) and are
+figures come from the release run recorded in runs/ (run 25, release 2.0) and are
 slow-corner figures unless stated.
 
 Views
@@ -37,7 +37,7 @@ die, and the TopMetal1 obstruction overlaps them. In a trial top that placed
 the abstract in an empty die with TopMetal2 straps and a macro grid holding
 only a TopMetal1 to TopMetal2 connection, the grid generator put 1,505 vias
 onto the block's pins, so the obstruction does not keep the top's grid from
-them (runs/, release record).
+them (release 1.0's record in runs/).
 
 Each timing model is one cell with all 232 signal ports, the VDD and VSS
 supply pins, ``core_clk`` and ``ring_clk`` as clock pins with their
@@ -61,46 +61,59 @@ among them, do not appear. Scan shift is not modeled (see Timing modes).
 Releases
 --------
 
-Release 1.1 is release 1.0's routed layout with ECO 1 applied, and both are
-kept: ``make views`` rebuilds release 1.0's views and ``make eco-views``
-release 1.1's, and each sign-off configuration compares its own committed
-set (``signoff/dpd_adapt.toml`` with ``views/``, ``signoff/dpd_adapt_eco1.toml``
-with ``views/1.1/``). Release 1.1's GDS, netlist, parasitics and SDC are
-build products in ``build/eco1/final/views``.
+Release 2.0 is laid out again from the RTL, with ECO 1's function in the
+RTL and the floorplan of the specification's Floorplan section. Its
+abstract and timing models are in ``views/``. Releases 1.0 and 1.1 are
+rebuilt from their release commit, 917cc2b (local tag v1.1), where
+``make signoff`` lays out both and ``views/`` and ``views/1.1/`` hold their
+views.
+
+What changes for the top from release 1.1 to 2.0:
+
+* Nothing at the pins. The outline and every pin's name, layer, shape and
+  place equal release 1.1's abstract (``make check-drop-in``), and so do the
+  supply pins on TopMetal1. The obstructions still cover the whole die on
+  Metal1 to Metal5 and TopMetal1, so the abstract differs from release
+  1.1's only in its first line and in the pins' antenna figures.
+* The function is release 1.1's: CONTROL[1] ``hold_coefficients``, and
+  ``scan_out`` at 0 whenever ``test_mode`` is low. Each chain now ends
+  through an AND gate with ``test_mode`` that the scan stitching puts in.
+  The chains keep nine ports and their clocks, but their lengths and order
+  differ (1,429 or 1,430 flops on each ``core_clk`` chain, 200 on
+  ``ring_clk``).
+* Timing arcs moved, because the port registers and the clock tree moved.
+  Among the slow model's 354 arcs (smallest slew and load), 312 moved by
+  more than 0.1 ns. The largest moves by group:
+
+  ==================================== ============ ============ ===========
+  arc (slow corner)                    release 1.1  release 2.0  change
+  ==================================== ============ ============ ===========
+  ``coef_valid`` clock to output       3.181 ns     4.088 ns     +0.907 ns
+  ``coef_i`` clock to output, worst    2.477 ns     2.727 ns     +0.250 ns
+  ``ring_out_data`` clock to output    1.033 ns     1.610 ns     +0.577 ns
+  ``ref_i`` hold, worst                1.061 ns     1.708 ns     +0.647 ns
+  ``obs_q`` hold, worst                1.234 ns     1.512 ns     +0.278 ns
+  ``ring_in_addr`` setup, worst        0.144 ns     0.725 ns     +0.581 ns
+  ``core_rst_n`` setup                 -1.136 ns    -0.693 ns    +0.444 ns
+  ``core_clk`` max clock tree path     2.021 ns     2.270 ns     +0.249 ns
+  ``core_clk`` min clock tree path     1.664 ns     1.715 ns     +0.051 ns
+  ==================================== ============ ============ ===========
+
+  At the fast corner the largest change is the hold of ``ref_i``, from
+  0.502 to 0.748 ns. Every port still meets its budget in sign-off, which
+  times the ports against the clock as the tree delivers it. The top's tree
+  should allow for the latency that the new models give.
+* Power on the workload rises from 91.04 to about 95.8 mW (the release
+  record gives the figure), mostly in the clock network. Release 2.0 is not
+  signed off for its own power goal.
 
 ================================ ============ =========================================
 file                             release      content
 ================================ ============ =========================================
-views/dpd_adapt.lef              1.0          abstract
-views/dpd_adapt_slow.lib         1.0          timing model, slow
-views/dpd_adapt_fast.lib         1.0          timing model, fast
-views/1.1/dpd_adapt.lef          1.1          abstract, identical to 1.0's but its
-                                              first line
-views/1.1/dpd_adapt_slow.lib     1.1          timing model, slow
-views/1.1/dpd_adapt_fast.lib     1.1          timing model, fast
+views/dpd_adapt.lef              2.0          abstract
+views/dpd_adapt_slow.lib         2.0          timing model, slow
+views/dpd_adapt_fast.lib         2.0          timing model, fast
 ================================ ============ =========================================
-
-What changes for the top from release 1.0 to 1.1:
-
-* CONTROL[1], ``hold_coefficients``, is a new register bit (interface
-  specification, Registers section). With its reset value of 0 the block
-  behaves as release 1.0, so firmware that never sets it needs no change.
-* ``scan_out`` is 0 whenever ``test_mode`` is low, as the RTL ties it. In
-  test mode each chain's last flop reaches its pin through one AND gate
-  ahead of the port buffer. Chain 4 is two flops longer (1,431), because
-  the two new registers are stitched into it.
-* Outline, pins, pin order, obstructions and supply pins are unchanged:
-  the two abstracts differ only in their first line.
-* In the timing models ``scan_out`` has no arcs, because it is constant in
-  functional mode. The router rerouted a few nets beside the ECO's cells at
-  the south edge, which moves these arcs (smallest slew and load):
-  ``ring_out_addr[13]`` clock-to-output +0.118 ns slow and +0.047 ns fast,
-  ``ring_out_data[0]`` -0.103 ns and -0.039 ns, ``ring_out_data[14]``
-  -0.027 ns slow, the setup and hold of ``scan_in[8]`` by up to 0.15 ns and
-  of ``scan_in[6]`` by up to 0.06 ns. Every other arc moves by less than
-  0.02 ns (``ring_out_addr[6]``, ``ring_out_data[2]`` and
-  ``ring_out_data[24]`` have tables on other load indices), and the ring's
-  10 ns budgets leave these changes far inside their margin.
 
 Outline and pins
 ----------------
@@ -109,7 +122,8 @@ The die is 2,245.44 x 1,508.22 um. The reference stream and the coefficient
 port are on the west edge in the actuator's order, the observation stream
 on the east edge above the observation buffer, ``core_clk`` at the northeast
 corner, and the ring, resets, ``ring_clk``, scan and test pins on the south
-edge east of the reference buffer. Signals use Metal2 to Metal5. The
+edge from 1,093 um east of the southwest core corner. Signals use Metal2 to
+Metal5. The
 specification's Floorplan section gives the macro places.
 
 Power
@@ -119,10 +133,10 @@ The block's grid ends in VDD and VSS pins on TopMetal1, vertical straps
 over the whole core. The top connects them from TopMetal2, which carries no
 shape of the block, so the top's own TopMetal2 straps must keep 5 um from
 each other where one is wider than 5 um and they run side by side for over
-50 um. The block draws 91.0 mW on the workload run at the typical corner.
-Its own static drop is 0.079% of the supply on VDD and 0.078% on VSS
-with ideal supplies at its pins, so nearly all of the 3% budget is left to
-the top.
+50 um. The block draws 95.8 mW on the workload run at the typical corner
+(91.0 mW in release 1.1). Its own static drop is 0.38% of the supply with
+ideal supplies at its pins, so nearly all of the 3% budget is left to the
+top.
 
 Metal fill and density
 ----------------------
@@ -148,8 +162,8 @@ TopMetal2   0%         25 to 70%    no window rule     TM2.c, TM2.d
 
 The top's fill must bring Activ, Metal1 to Metal5 and TopMetal1 inside the
 block's outline up to the kit's minimum, which means about 0.05 mm2 of
-Activ, 0.28 mm2 of Metal1, 0.8 mm2 on each of Metal2 to Metal5 and 0.65 mm2
-of TopMetal1, spread so that every 800 um window of Metal2 to Metal5
+Activ, 0.27 mm2 of Metal1, 0.67 to 0.83 mm2 on each of Metal2 to Metal5
+and 0.65 mm2 of TopMetal1 (``make check-density`` on release 2.0's GDS), spread so that every 800 um window of Metal2 to Metal5
 reaches 25%. No layer is over its maximum, and GatPoly already meets its
 minimum. Fill on Metal1 to Metal5 inside the outline must keep the kit's
 spacing to the block's wires, which the abstract covers with obstructions,
@@ -161,8 +175,8 @@ Clocks and timing
 ======================= ============ ============ ==================================
 clock                   period       latency      note
 ======================= ============ ============ ==================================
-core_clk                7.14 ns      2.11 ns      0.93 ns at the fast corner
-ring_clk                25 ns        0.47 ns      asynchronous to core_clk
+core_clk                7.14 ns      2.10 ns      0.92 ns at the fast corner
+ring_clk                25 ns        0.68 ns      asynchronous to core_clk
 ======================= ============ ============ ==================================
 
 The port budgets hold against the mean clock arrival at the block's port
@@ -210,7 +224,7 @@ scan port and ring port, and the functional budgets on the streams and the
 coefficient port. The top times shift from the block's netlist and
 parasitics under those constraints, or holds the scan ports to these
 budgets, because the models carry no shift arcs. Sign-off timed shift on
-the block at all three corners with no violation (run 10).
+the block at all three corners with no violation (run 25).
 
 Resets and test
 ---------------
@@ -222,8 +236,8 @@ straight from the pins. ``scan_in[7:0]`` and ``scan_out[7:0]`` are eight
 ``core_clk`` chains of 1,429 or 1,430 flops, and ``scan_in[8]`` and
 ``scan_out[8]`` one ``ring_clk`` chain of 200 flops. In release 1.0,
 ``scan_out`` shows each chain's last flop in functional mode and has no
-meaning there. From release 1.1 it is 0 while ``test_mode`` is low, and
-chain 4 holds 1,431 flops.
+meaning there. From release 1.1 it is 0 while ``test_mode`` is low. In
+release 1.1 chain 4 holds 1,431 flops.
 
 Ring
 ----

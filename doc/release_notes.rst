@@ -1,6 +1,61 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 of ``dpd_adapt`` has release 1.1's function, with ECO 1 in the
+RTL, and is laid out again on a floorplan designed from the data flow. It
+is not signed off: the release run (run 25 in runs/, a clean checkout of
+commit a11b33c) ended SIGNOFF OPEN, with every sign-off check passing but
+release 2.0's own power goal, which stands in ``signoff/pending``. Release
+1.1 stays the signed-off release.
+
+What changed:
+
+* ECO 1 is folded into the RTL, model and design description, and the
+  testbench equals the locked copy of release 1.1's. Nothing else in the
+  function changed.
+* Each lane is a placement region with its bank, on the west side (lane 0
+  north, lane 1 south), holding every cell whose registers are the lane's.
+  Every lane register lies within 758 um of its own bank, against up to
+  2,494 um in release 1.1. The reference buffer moved to the north edge;
+  the other SRAMs keep their edges.
+* The clock tree copies each clock gate of 9 to 64 registers for every
+  group of eight, and sets each SRAM's clock in a window before its read
+  registers. Each tied SRAM input has its own tie cell, and each scan
+  chain ends through an AND gate with ``test_mode`` in the scan stitching.
+* Outline and pins are release 1.1's, and so are the views' names. The
+  timing arcs moved (integration notes, Releases).
+
+The release contains:
+
+* the RTL with ECO 1, its testbench, unit testbenches and reference model;
+* the abstract and the slow and fast timing models in ``views/``;
+* the scripts that rebuild the GDS, routed netlist, parasitics and
+  functional-mode SDC with ``make views``, and ``flow/eco.tcl`` as the ECO
+  stage for changes to this layout;
+* the record of the cause (``runs/lane_placement.rst``), of the floorplan
+  trials (``runs/floorplan_2_0.rst``) and of the release run.
+
+Figures of release 2.0 (run 25): setup +0.251 ns at the slow corner, hold
++0.008 ns at the fast corner, insertion delay 2.44 ns and skew 0.58 ns (the
+project's check; the sign-off command reports 0.6005 ns of skew and holds
+it to no limit), static drop 0.38%, 95.75 mW on the workload, DRC and LVS
+clean, 198 update cycles, coverage 99.1% of lines and 98.2% of branches,
+29 of 30 and 17 of 20 mutants caught, 86,996 synthesized cells.
+
+Known limits added or changed by release 2.0:
+
+* Power is 95.75 mW against the goal of less than release 1.1's 91.04 mW,
+  because the clock network takes 4.4 mW more.
+* Hold at the fast corner has 8 ps to spare, against 45 ps in release 1.1.
+* Global routing left 13 tracks of overflow, which detailed routing
+  cleared.
+* The lanes' inner-product accumulators are no longer placed away from
+  their banks.
+* The other limits of release 1.1 stand.
+
 Release 1.1
 -----------
 

@@ -58,9 +58,9 @@ run change                                    WNS place ns lanes      flow setup
     no rows in channels under 75.6 um                                 +0.083
 21  SRAM lead 0.05 ns, reach 900 um           same         745        +0.420 /   0.507 / 2.468   slew on 53 tied
                                                                       +0.066                     SRAM pins
-22  a tie cell beside each tied SRAM input    n/a          745        +0.373 /   0.505 / 2.310   scan_out not
+22  a tie cell beside each tied SRAM input    n/a          n/a        +0.373 /   0.505 / 2.310   scan_out not
                                                                       +0.073                     gated
-23  scan_out gated with test_mode; SRAM       n/a          745        +0.310 /   0.583 / 2.441   taken
+23  scan_out gated with test_mode; SRAM       n/a          758        +0.310 /   0.583 / 2.441   taken
     clocks only earlier after routing                                 +0.068
 === ========================================= ============ ========== ========== =============== ==============
 
