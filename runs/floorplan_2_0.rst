@@ -127,6 +127,43 @@ Global routing of run 23 ends with 13 tracks of overflow on 13 gcell edges
 was started with that overflow, against the rule of starting only with
 none.
 
+Lane placement of release 2.0
+-----------------------------
+
+The lane placement check on run 23's final layout, the release's
+(``make check-lanes``), beside release 1.1's figures from the record of the
+cause:
+
+==== ============ ======= ==================== ====================
+lane group         count  2.0 median / max um  1.1 median / max um
+==== ============ ======= ==================== ====================
+0    read              80        387 / 533            522 / 609
+0    accumulator     1080        394 / 758          1,435 / 1,822
+0    inner            277        288 / 728            316 / 1,452
+0    rotation         670        382 / 616            363 / 1,158
+1    read              80        511 / 533            556 / 616
+1    accumulator     1080        354 / 718          2,097 / 2,494
+1    inner            277        257 / 752            870 / 2,051
+1    rotation         670        416 / 622            463 / 1,156
+==== ============ ======= ==================== ====================
+
+Routed wire of the lanes' nets (``scripts/lane_wire_length.py``, signal
+nets whose cells all belong to one lane, and nets between a lane cell and
+any other cell):
+
+=========================== ============ ============
+nets                        release 1.1  release 2.0
+=========================== ============ ============
+inside lane 0               577.8 mm     515.2 mm
+inside lane 1               578.6 mm     511.3 mm
+between a lane and the rest 1,131.8 mm   1,550.9 mm
+=========================== ============ ============
+
+The nets between a lane and the rest include those to the buffers that
+repair put inside the lanes, which belong to no lane, so the last row mixes
+the lanes' own repair with their links to other units. The whole block's
+routed wire rose from 5.53 to 6.14 m (sign-off's ``wire_length_um``).
+
 Power
 -----
 
@@ -146,8 +183,8 @@ total          91.04 mW    95.75 mW
 
 The figures are the sum of sign-off's per-instance power, split by cell
 name by ``build/analysis`` work that is not committed. The lanes' own nets
-are shorter (578 to 513 mm of routed wire a lane, ``scripts/lane_wire_length.py``),
-but logic power is unchanged, and the clock network costs 4.4 mW more: the
+are shorter (578 to 513 mm of routed wire a lane), but the block's wire
+grew by 11% and logic power is unchanged, and the clock network costs 4.4 mW more: the
 579 gate copies and their root buffers, and a tree that now reaches lanes on
 the west side. Three trials with fewer clock cells each broke the clock
 limits, so their power was not measured:
