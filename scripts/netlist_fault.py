@@ -27,8 +27,11 @@ def trace_chain(instances, chain):
     scan_loads = {}
     buffer_loads = {}
     for instance in instances:
-        _, cell, _, pins = instance
-        if "SCD" in pins:
+        _, cell, name, pins = instance
+        if cell == "sg13g2_and2_1" and name.startswith("scan_out_gate_"):
+            # the gate that holds scan_out at 0 outside test mode passes the chain's end in shift
+            buffer_loads.setdefault(pins["A"], []).append((pins["X"], 0))
+        elif "SCD" in pins:
             scan_loads.setdefault(pins["SCD"], []).append(instance)
         elif BUFFER.match(cell) and "A" in pins and "X" in pins:
             buffer_loads.setdefault(pins["A"], []).append((pins["X"], 0))
