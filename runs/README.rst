@@ -34,6 +34,8 @@ run commit   stage reached     cells     WNS ns   TNS ns   hold ns  overflow  DR
 21  de435b6  routed, partial   87,001    +0.420   0        +0.066   n/a       n/a   n/a             floorplan_2_0.rst
 22  (20:25)  routed, partial   87,001    +0.373   0        +0.073   n/a       n/a   n/a             floorplan_2_0.rst
 23  d69c551  routed, partial   87,001    +0.251   0        +0.008   0.0976    n/a   n/a             floorplan_2_0.rst
+24  915f0d9  sign-off, open    87,001    +0.251   0        +0.008   0.0976    0     1,584,420       release_2_0.rst
+25  a11b33c  release 2.0, open 87,001    +0.251   0        +0.008   0.0976    0     1,584,420       release_2_0.rst
 === ======== ================= ========= ======== ======== ======== ========= ===== =============== =========================
 
 Run 1 was made on the RTL as it stood before its first commit, so its
@@ -71,6 +73,10 @@ sign-off command's partial run (``--only``), with the placer's overflow. The
 trials' records are in ``floorplan_2_0.rst``, and the cause that they start
 from in ``lane_placement.rst``.
 
-``signoff.csv`` holds the main figures of run 13 for both configurations
-(``dpd_adapt`` and ``dpd_adapt_eco1``), written by the sign-off command's
-``--record``.
+Runs 24 and 25 are release 2.0's release runs from clean checkouts;
+both ended SIGNOFF OPEN on the power goal, run 24 also failing a unit
+testbench and run 25 one self-test of the project's (``release_2_0.rst``).
+
+``signoff.csv`` holds the main figures of run 25 under ``dpd_adapt`` and
+those of release 1.1 from run 13 under ``dpd_adapt_eco1``, each written by
+the sign-off command's ``--record``.
