@@ -50,6 +50,9 @@ Known limits added or changed by release 2.0:
 * Power is 95.75 mW against the goal of less than release 1.1's 91.04 mW,
   because the clock network takes 4.4 mW more.
 * Hold at the fast corner has 8 ps to spare, against 45 ps in release 1.1.
+* Run 25's scan shift self-test stopped at the new ``scan_out`` gate; its
+  fault injector was mended at commit 4e41a67 and passed there on run 25's
+  layout, without a new whole run.
 * Global routing left 13 tracks of overflow, which detailed routing
   cleared.
 * The lanes' inner-product accumulators are no longer placed away from
