@@ -159,9 +159,9 @@ built = "build/flow/views/dpd_adapt_slow.lib"
 committed = "views/dpd_adapt_fast.lib"
 built = "build/flow/views/dpd_adapt_fast.lib"
 
-# release 2.0's own targets, set before its first whole run and derived in the record of its floorplan:
+# own targets of releases 2.0 and 2.1, kept for 2.1 before its first run (specification, Layout targets):
 # power below release 1.1's 91.04 mW (run 13) on the same workload, and no more synthesized cells than
-# release 1.1's 86,996, since the RTL gains nothing but ECO 1
+# release 1.1's 86,996
 [[goal]]
 figure = "power_mw"
 max = 91.03
