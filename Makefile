@@ -266,13 +266,27 @@ release-views: $(VIEWS)/$(DESIGN).lef
 	@mkdir -p views
 	cp $(RELEASED_VIEWS:views/%=$(VIEWS)/%) views/
 
+# the workload's power from sign-off, split by unit and by share (clock, registers, logic, repair, SRAMs)
+SIGNOFF_BUILD = build/signoff/$(DESIGN)
+POWER_LIBERTY = $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAMS:%=$(SRAM_KIT)/lib/%_typ_1p20V_25C.lib)
+.PHONY: power-breakdown power-breakdown-selftest
+
+power-breakdown: $(FINAL_DEF)
+	python3 scripts/power_breakdown.py --instances $(SIGNOFF_BUILD)/power/instances.tsv --def $(FINAL_DEF) \
+		--report $(SIGNOFF_BUILD)/report.json --liberty $(POWER_LIBERTY) --out $(BUILD)/power_breakdown.txt
+	@cat $(BUILD)/power_breakdown.txt
+
+power-breakdown-selftest:
+	python3 scripts/power_breakdown.py --selftest --liberty $(POWER_LIBERTY)
+
 # the whole sign-off from a clean checkout: layout to GDS and views, the sign-off command, then the
 # project's own checks (floorplan and scan, clock tree, four-state and scan shift simulations, density, unit testbenches,
-# lane placement and drop-in)
+# lane placement, drop-in and the power breakdown)
 OWN_CHECKS = check-floorplan check-floorplan-selftest check-clock-tree check-clock-tree-selftest \
 	sim4 sim4-netlist sim4-netlist-selftest scan-sim scan-sim-selftest equiv equiv-selftest \
 	check-density check-density-selftest unit unit-selftest \
-	check-lanes check-lanes-selftest check-drop-in check-drop-in-selftest
+	check-lanes check-lanes-selftest check-drop-in check-drop-in-selftest \
+	power-breakdown power-breakdown-selftest
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 signoff: gds views
