@@ -66,7 +66,7 @@ $(PDN_DEF): $(BUILD)/2_2_pdn.sha256
 # placement with scan chains
 place: $(PLACE_DEF)
 
-$(BUILD)/3_place.sha256: $(PDN_DEF) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl constraints/func.sdc tools/flow.mk FORCE
+$(BUILD)/3_place.sha256: $(PDN_DEF) flow/setup.tcl flow/place.tcl flow/register_arrays.tcl flow/scan_stitch.tcl constraints/func.sdc tools/flow.mk FORCE
 	$(call stamp,$(PNR))
 
 $(PLACE_DEF): $(BUILD)/3_place.sha256
@@ -114,10 +114,24 @@ check-lanes: $(FINAL_DEF)
 check-lanes-selftest:
 	python3 scripts/check_lane_placement.py --selftest
 
+# span of each clock gate's registers on the placed and the final layout, against the bar of the array gates
+SPAN_LIMIT = 150
+.PHONY: check-spans check-spans-placed check-spans-selftest
+
+check-spans-placed: $(PLACE_DEF)
+	python3 scripts/clock_gate_span.py --limit $(SPAN_LIMIT) $(PLACE_DEF) $(BUILD)/spans_placed.txt
+
+check-spans: $(FINAL_DEF)
+	python3 scripts/clock_gate_span.py --limit $(SPAN_LIMIT) $(FINAL_DEF) $(BUILD)/spans_final.txt
+
+check-spans-selftest:
+	python3 scripts/clock_gate_span.py --selftest
+
 early: $(PLACE_DEF)
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACE_DEF)
 
-flow-ci: place equiv flow-check check-floorplan check-floorplan-selftest check-lanes-placed check-lanes-selftest early
+flow-ci: place equiv flow-check check-floorplan check-floorplan-selftest check-lanes-placed check-lanes-selftest \
+	check-spans-placed check-spans-selftest early
 
 # the test command of CI: function checks of sign-off, the unit testbenches, then the flow through placement
 bench:
@@ -276,6 +290,18 @@ power-breakdown: $(FINAL_DEF)
 		--report $(SIGNOFF_BUILD)/report.json --liberty $(POWER_LIBERTY) --out $(BUILD)/power_breakdown.txt
 	@cat $(BUILD)/power_breakdown.txt
 
+# power of the clock-tree stage on the workload, to judge a trial before routing: the activity is that
+# of a whole sign-off run, and the stage's wires are estimated from the placement
+ACTIVITY = $(SIGNOFF_BUILD)/activity/activity.tcl
+.PHONY: stage-power
+
+stage-power: $(CTS_DEF)
+	STAGE_DEF=$(CTS_DEF) ACTIVITY=$(ACTIVITY) POWER_TABLE=$(BUILD)/4_cts_power.tsv \
+		$(OPENROAD) -log $(BUILD)/4_cts_power.log scripts/stage_power.tcl > /dev/null
+	python3 scripts/power_breakdown.py --instances $(BUILD)/4_cts_power.tsv --def $(CTS_DEF) \
+		--liberty $(POWER_LIBERTY) --out $(BUILD)/4_cts_power.txt
+	@head -14 $(BUILD)/4_cts_power.txt
+
 power-breakdown-selftest:
 	python3 scripts/power_breakdown.py --selftest --liberty $(POWER_LIBERTY)
 
@@ -285,7 +311,7 @@ power-breakdown-selftest:
 OWN_CHECKS = check-floorplan check-floorplan-selftest check-clock-tree check-clock-tree-selftest \
 	sim4 sim4-netlist sim4-netlist-selftest scan-sim scan-sim-selftest equiv equiv-selftest \
 	check-density check-density-selftest unit unit-selftest \
-	check-lanes check-lanes-selftest check-drop-in check-drop-in-selftest \
+	check-lanes check-lanes-selftest check-spans check-spans-selftest check-drop-in check-drop-in-selftest \
 	power-breakdown power-breakdown-selftest
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv

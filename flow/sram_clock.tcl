@@ -62,7 +62,7 @@ proc centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
 }
 
-# registers that an SRAM's read data reaches, through buffers only
+# registers that an SRAM's read data reaches, through buffers and inverters only
 proc read_registers {net depth} {
     set registers {}
     foreach iterm [$net getITerms] {
@@ -72,8 +72,9 @@ proc read_registers {net depth} {
         set inst [$iterm getInst]
         if {[$inst findITerm CLK] ne "NULL"} {
             lappend registers "[$inst getName]/CLK"
-        } elseif {$depth > 0 && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
-            set registers [concat $registers [read_registers [[$inst findITerm X] getNet] [expr {$depth - 1}]]]
+        } elseif {$depth > 0 && [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+            set output [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]]
+            set registers [concat $registers [read_registers [$output getNet] [expr {$depth - 1}]]]
         }
     }
     return $registers

@@ -81,7 +81,7 @@ foreach clock {core_clk ring_clk} {
     }
 }
 
-# registers that an SRAM's read data reaches, through buffers only
+# registers that an SRAM's read data reaches, through buffers and inverters only
 proc read_registers {net} {
     set registers {}
     foreach iterm [$net getITerms] {
@@ -92,8 +92,9 @@ proc read_registers {net} {
         set master [[$inst getMaster] getName]
         if {[$inst findITerm CLK] ne "NULL"} {
             lappend registers "[$inst getName]/CLK"
-        } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
-            set registers [concat $registers [read_registers [[$inst findITerm X] getNet]]]
+        } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+            set output [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]]
+            set registers [concat $registers [read_registers [$output getNet]]]
         }
     }
     return $registers
