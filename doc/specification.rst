@@ -547,10 +547,11 @@ rows. The reasons for each place are these.
   their unit, so the members are taken from the synthesized netlist, by
   following each logic cell to the registers it feeds. The tiles are
   1,000 um wide and 657 um high (lane 0 from the north core edge, lane 1
-  from the south one) and leave a band of 172 um between them. The regions
-  are inclusive, so that other cells may use their free room. This keeps
-  the reference and coefficient port registers at the west pins, which lie
-  on the tiles' west edge.
+  from the south one) and leave a band of 172 um between them. Placement
+  and legalization keep every cell outside a lane's group out of its tile,
+  so the reference and coefficient port registers stay in the band at the
+  west pins, and the clock tree reaches the lane registers from buffers
+  outside the tiles.
 * The inner-product accumulators are part of their lane's tile. Only the
   60-bit column sum that the boundary cell reads leaves the lane, and the
   lane input registers take the 48-bit rotation parameters and the 32-bit
@@ -568,62 +569,6 @@ rows. The reasons for each place are these.
   between the reference buffer, the bin memory and the observation buffer.
 * Capture's input registers sit at their pins on the west and east edges.
   The ring node and the register file sit behind the south pins.
-
-Register files
-~~~~~~~~~~~~~~
-
-Three register files are written one word at a time, each word behind a
-clock gate of its own, and read through wide multiplexers. Every net of such
-a file joins one bit position across all words, so a placer left to itself
-lays the file out bit by bit and spreads the registers of one clock gate
-over several hundred microns. Each file is therefore placed as an array
-after the first global placement, before the scan chains are stitched.
-
-================== ====================== ====== ============ =============== ===========
-file               words                  bits   rows x       word pitch      words per
-                                                 columns      (um)            tier
-================== ====================== ====== ============ =============== ===========
-lane accumulators  18 real and 18         30     30 x 1       40.32           12
-(each lane)        imaginary
-boundary cell      19 parameter and 18    48     24 x 2       72.0            10
-parameters         gain entries
-boundary cell      18 diagonal entries    32     16 x 2       72.0            9
-diagonal
-================== ====================== ====== ============ =============== ===========
-
-A word stands upright: bit b of every word lies in the same row of its
-tier, counted from the tier's south edge, and a word of more bits than rows
-continues in a second column beside the first. Words that share their
-input nets stand side by side (the real and imaginary word of one
-accumulator column, the parameter and gain entry of one column). The tiers
-are stacked with two free rows between them. The clock gate of a word stands
-beside the word's last column at its middle row, and the free sites between
-the word columns hold the gate, the write logic and the read multiplexers,
-which the placer lines up with the bit rows because every one of their nets
-runs along a row. The registers and gates of the arrays are placed firm:
-later placement and legalization do not move them.
-
-Each array is centred between the registers that feed it and the registers
-that it feeds, at the midpoint of their centroids after the first global
-placement: a lane's accumulators between its ``complex_value`` register and
-its ``inner_sum`` register, the parameter and gain tables between the
-``p_first``, ``p_quotient``, ``v_first`` and ``d_product`` registers and
-the lane parameter registers ``source_param``, and the diagonal between
-``e_product`` and ``d_init_q`` and the registers that read it
-(``job_diagonal`` and ``d_left``). A lane's array is then moved, if need be,
-to lie inside its tile and clear of its bank's halo; the boundary cell's
-arrays lie east of the tiles and clear of every macro halo and of each
-other. The files, their clock gates and their neighbours are found by
-instance name.
-
-The span of a clock gate is the half-perimeter of the bounding box of the
-registers that it clocks, with all copies of a gate counted as one gate. It
-is reported for every gate, on the placed and on the final layout, as the
-median and the maximum of each group (lane accumulators, boundary tables,
-other gates). The bar is 150 um for the maximum span of the array gates,
-which the geometry above meets with 110 um for a lane word and 87 um plus
-one column for a table word, at both stages (``make check-spans-placed``,
-``make check-spans``). Other gates have no bar.
 
 Every tied SRAM input (mask, delay and BIST pins) has a tie cell of its own
 beside the macro, since synthesis ties all of them from one cell. A channel
@@ -662,15 +607,14 @@ last net with a skew bound of 0.3 ns and clusters of eight, which the
 library's fanout limit of 8 requires. The limits are 2.7 ns of insertion
 delay and 0.6 ns of skew at the slow corner.
 
-The tree builder balances a gate's clock pin like a register's, and a gate
-with a buffer tree of its own behind it leaves its registers late. A clock
-gate of 9 to 64 registers whose span exceeds 150 um is therefore copied,
-before the tree is built, once for each group of at most eight nearby
+The accumulator columns of a lane are connected bit by bit across columns,
+so the 30 registers behind one column's clock gate spread over several
+hundred microns. The tree builder balances a gate's clock pin like a
+register's, and a gate with a buffer tree of its own behind it leaves its
+registers late. Before the tree is built, every clock gate of 9 to 64
+registers is therefore copied once for each group of at most eight nearby
 registers, and each copy takes the gate's enable, test enable and clock.
-The array gates stay below that span and keep one gate each, with a small
-tree behind it on the gated clock, which toggles only when the word is
-written. Gates of more registers (the units' pipeline gates) keep their own
-trees.
+Gates of more registers (the units' pipeline gates) keep their own trees.
 
 Each SRAM must be clocked before the registers that capture its read data
 and within the skew limit of the other registers. On the global routes, an
@@ -700,9 +644,9 @@ distance of a lane register from its bank    at most 1,000 um
 abstract                                     outline and pins equal to release
                                              1.1's
 insertion delay and skew (own check)         at most 2.7 ns and 0.6 ns
-span of an array clock gate                  at most 150 um
-global-route overflow when detailed          none: no gcell edge over its
-routing starts                               adjusted capacity
+span of an accumulator or table clock gate   at most 150 um
+global-route overflow at detailed routing    none: no gcell edge over its
+                                             adjusted capacity
 ============================================ ====================================
 
 An RTL change that gates registers may add cells beyond 86,996 only up to a

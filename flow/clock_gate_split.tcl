@@ -1,5 +1,5 @@
-# A clock gate of a few dozen registers whose registers the placer has spread over more than 150 um
-# needs a buffer tree of its own behind it, which leaves those registers up to 0.4 ns later
+# A clock gate of a few dozen registers whose registers the placer has spread over several hundred
+# microns needs a buffer tree of its own behind it, which leaves those registers up to 0.4 ns later
 # than the rest. Such a gate is copied for each group of at most eight nearby registers, so that every
 # copy drives its group directly; all copies take the gate's own enable, test enable and clock.
 set block [ord::get_db_block]
@@ -30,14 +30,7 @@ foreach gate [$block getInsts] {
             lappend sinks [list $iterm $x $y]
         }
     }
-    if {[llength $sinks] <= $gate_group_size || [llength $sinks] > $gate_split_limit
-        || ![regexp $gate_copy_pattern [string map {\\ ""} [$gate getName]]]} {
-        continue
-    }
-    set xs [lmap sink $sinks { lindex $sink 1 }]
-    set ys [lmap sink $sinks { lindex $sink 2 }]
-    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$span <= [ord::microns_to_dbu $gate_copy_span]} {
+    if {[llength $sinks] <= $gate_group_size || [llength $sinks] > $gate_split_limit} {
         continue
     }
     set groups [split_groups $sinks $gate_group_size]
@@ -52,9 +45,7 @@ foreach gate [$block getInsts] {
         set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2)}]
         set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2)}]
         if {$index == 0} {
-            if {![$gate isFixed]} {
-                $gate setLocation $x $y
-            }
+            $gate setLocation $x $y
             incr index
             continue
         }
@@ -78,4 +69,4 @@ foreach gate [$block getInsts] {
     }
     incr split
 }
-puts "clock gates: $split gates of $gate_group_size to $gate_split_limit registers over $gate_copy_span um split, $copies copies added"
+puts "clock gates: $split gates of $gate_group_size to $gate_split_limit registers split, $copies copies added"

@@ -9,9 +9,8 @@ set_dont_use $dont_use
 # scan_en and test_mode are left free in the layout, so that their nets get buffer trees and shift paths are repaired
 unset_case_analysis [get_ports {scan_en test_mode}]
 
-# first placement, which places the register arrays between their neighbours and orders the chains
+# first placement, which only orders the chains
 global_placement -density $place_density
-source flow/register_arrays.tcl
 source flow/scan_stitch.tcl
 
 # placement with the chains
@@ -19,7 +18,6 @@ global_placement -density $place_density -timing_driven -skip_initial_place
 estimate_parasitics -placement
 buffer_ports
 repair_design
-join_lane_groups
 detailed_placement
 check_placement -verbose
 connect_supplies

@@ -58,51 +58,6 @@ proc keep_port_buffers {} {
     }
 }
 
-# cells that the tree and repair add join a lane's placement group when every cell that they drive is
-# in that lane, since the lane tiles keep out every cell outside their groups. Without this the tree
-# reaches each lane register from outside the tile.
-proc join_lane_groups {} {
-    set block [ord::get_db_block]
-    set joined 0
-    set changed 1
-    while {$changed} {
-        set changed 0
-        foreach inst [$block getInsts] {
-            if {[$inst getGroup] ne "NULL" || [$inst isFixed]
-                || ![regexp {^sg13g2_(buf|inv|dlygate|slgcp)} [[$inst getMaster] getName]]} {
-                continue
-            }
-            set target ""
-            foreach iterm [$inst getITerms] {
-                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-                    continue
-                }
-                set net [$iterm getNet]
-                if {[llength [$net getBTerms]] > 0} {
-                    set target "none"
-                }
-                foreach load [$net getITerms] {
-                    if {![$load isInputSignal]} {
-                        continue
-                    }
-                    set group [[$load getInst] getGroup]
-                    if {$group eq "NULL" || ($target ne "" && $target ne $group)} {
-                        set target "none"
-                    } elseif {$target eq ""} {
-                        set target $group
-                    }
-                }
-            }
-            if {$target ne "" && $target ne "none"} {
-                $target addInst $inst
-                incr joined
-                set changed 1
-            }
-        }
-    }
-    puts "lane groups: $joined added cells joined their lane"
-}
-
 # cells
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1}
 set scan_twins {
@@ -123,7 +78,7 @@ set clock_corner_clearance 100.0
 
 # lane tiles on the west side
 set tile_width 1000.0
-set tile_height 657.72
+set tile_height 657.0
 set bank_offset 160.0
 set narrow_channel 75.6
 
@@ -134,49 +89,16 @@ set ring_chains 1
 # placement
 set place_density 0.62
 
-# register files placed as arrays of upright words: the words' clock gates, rows of a word column,
-# word pitch in um, words in a tier, free rows between tiers, and the registers that feed the file and
-# that it reads into
-set array_clearance 10.0
-set register_arrays {
-    lane0_accumulators {
-        gates {g_lane\[0\]\.u_lane\.u_inner\.g_column\[(\d+)\]\.u_(real|imaginary)_gate\.u_cell}
-        word_count 36 bit_count 30 rows 30 word_pitch 40.32 words_per_tier 12 tier_gap 2
-        sources {g_lane\[0\]\.u_lane\.u_inner\.complex_value} sinks {g_lane\[0\]\.u_lane\.u_inner\.inner_sum}
-        area lane0
-    }
-    lane1_accumulators {
-        gates {g_lane\[1\]\.u_lane\.u_inner\.g_column\[(\d+)\]\.u_(real|imaginary)_gate\.u_cell}
-        word_count 36 bit_count 30 rows 30 word_pitch 40.32 words_per_tier 12 tier_gap 2
-        sources {g_lane\[1\]\.u_lane\.u_inner\.complex_value} sinks {g_lane\[1\]\.u_lane\.u_inner\.inner_sum}
-        area lane1
-    }
-    boundary_parameters {
-        gates {u_boundary\.g_entry\[(\d+)\]\.(?:g_column\.)?u_(param|gain)_gate\.u_cell}
-        word_count 37 bit_count 48 rows 24 word_pitch 72.0 words_per_tier 10 tier_gap 2
-        sources {u_boundary\.(p_first|p_quotient|v_first|d_product)} sinks {u_boundary\.source_param}
-        area east
-    }
-    boundary_diagonal {
-        gates {u_boundary\.g_entry\[(\d+)\]\.g_column\.u_(diagonal)_gate\.u_cell}
-        word_count 18 bit_count 32 rows 16 word_pitch 72.0 words_per_tier 9 tier_gap 2
-        sources {u_boundary\.(e_product|d_init_q)} sinks {u_boundary\.(job_diagonal|d_left)}
-        area east
-    }
-}
-
 # clock tree
 set trunk_cell sg13g2_buf_16
 set trunk_spacing 400.0
 set clock_skew_bound 0.3
 set clock_cluster_size 8
 
-# clock gates with a few dozen registers spread wider than 150 um get a copy for each group of eight
+# clock gates with a few dozen registers get a copy for each group of eight
 set clock_gate_cell sg13g2_slgcp_1
 set gate_group_size 8
 set gate_split_limit 64
-set gate_copy_span 150.0
-set gate_copy_pattern {.}
 
 # each SRAM clocked at least 50 ps before its read registers and within 0.55 ns of the latest register
 set sram_clock_lead 0.05
@@ -193,7 +115,6 @@ set hold_margin 0.1
 
 # routing
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set reroute_iterations 200
 set route_slack_floor -0.1
 set diode_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
