@@ -36,6 +36,19 @@ run commit   stage reached     cells     WNS ns   TNS ns   hold ns  overflow  DR
 23  d69c551  routed, partial   87,001    +0.251   0        +0.008   0.0976    n/a   n/a             floorplan_2_0.rst
 24  915f0d9  sign-off, open    87,001    +0.251   0        +0.008   0.0976    0     1,584,420       release_2_0.rst
 25  a11b33c  release 2.0, open 87,001    +0.251   0        +0.008   0.0976    0     1,584,420       release_2_0.rst
+26  84525ef  routed            87,001    +0.290   0        +0.051   6,135     n/a   n/a             release_2_1_trials.rst
+27  84525ef  routed            87,001    +0.083   0        -0.425   4         n/a   n/a             release_2_1_trials.rst
+28  84525ef  routed            87,001    +0.364   0        +0.062   3,940     n/a   n/a             release_2_1_trials.rst
+29  84525ef  routed            87,001    +0.497   0        +0.086   4,620     n/a   n/a             release_2_1_trials.rst
+30  84525ef  clock tree        87,001    +0.341   0        +0.100   3,451     n/a   n/a             release_2_1_trials.rst
+31  84525ef  clock tree        87,001    +0.306   0        +0.099   1,735     n/a   n/a             release_2_1_trials.rst
+32  84525ef  detailed route    87,001    +0.463   0        +0.100   3         n/a   n/a             release_2_1_trials.rst
+33  84525ef  clock tree        87,001    +0.266   0        +0.100   2,887     n/a   n/a             release_2_1_trials.rst
+34  84525ef  routed            87,001    +0.394   0        +0.058   90        n/a   n/a             release_2_1_trials.rst
+35  84525ef  routed            87,001    +0.413   0        +0.086   85        n/a   n/a             release_2_1_trials.rst
+36  84525ef  routed            87,001    +0.163   0        +0.042   92        n/a   n/a             release_2_1_trials.rst
+37  84525ef  routed            87,001    +0.105   0        +0.068   10        n/a   n/a             release_2_1_trials.rst
+38  84525ef  routed            87,001    +0.072   0        -0.248   8         n/a   n/a             release_2_1_trials.rst
 === ======== ================= ========= ======== ======== ======== ========= ===== =============== =========================
 
 Run 1 was made on the RTL as it stood before its first commit, so its
@@ -76,6 +89,13 @@ from in ``lane_placement.rst``.
 Runs 24 and 25 are release 2.0's release runs from clean checkouts;
 both ended SIGNOFF OPEN on the power goal, run 24 also failing a unit
 testbench and run 25 one self-test of the project's (``release_2_0.rst``).
+
+Runs 26 to 38 are the trials of release 2.1 on the power goal, all made
+from the flow of commit 84525ef with the trial's own values set in copies
+of its scripts (``release_2_1_trials.rst``). Their slack is the flow's on
+its extracted wires for routed runs and at the clock-tree stage for the
+others, and their overflow is the number of gcell edges over their
+adjusted capacity where detailed routing starts. No release 2.1 was cut.
 
 ``signoff.csv`` holds the main figures of run 25 under ``dpd_adapt`` and
 those of release 1.1 from run 13 under ``dpd_adapt_eco1``, each written by
