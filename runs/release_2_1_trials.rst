@@ -32,8 +32,8 @@ about 1.8 mW above the final one. Each power table was split by
 The commit column of the run table gives 84525ef for every trial: the flow
 of that commit holds every change tried, and each trial set its own values
 after ``flow/setup.tcl`` in copies of the place, clock-tree and route
-scripts. Runs 26 to 28 and 30 used the tile height of release 2.0
-(657 um), the others a tile of whole rows (657.72 um). One further trial,
+scripts. Run 26 used the tile height of release 2.0 (657 um), the
+others a tile of whole rows (657.72 um). One further trial,
 whose route stage ran a script that was edited while it ran, and one that
 was stopped for the same reason, are not counted.
 
@@ -133,8 +133,8 @@ the tree builder (runs 34 and 38) did not narrow the spread and cost hold.
 Copies for the accumulators alone (run 35) kept the tables' saving and
 gave 94.95 mW, with a skew of 0.708 ns.
 
-Tree cells in the lane groups alone, with the copies of release 2.0
-(run 27), raised the skew to 0.883 ns and broke hold, and tiles of whole
+Tree cells in the lane groups, with the copies of release 2.0 and tiles of
+whole rows (run 27), raised the skew to 0.883 ns and broke hold, and tiles of whole
 rows alone (run 36) gave 0.685 ns where run 25 gave 0.583 ns on the same
 flow. Release 2.0's skew margin is therefore narrow enough that a change of
 two rows moves it over the limit, and no trial of this record meets the

@@ -108,8 +108,8 @@ rows (657.72 um) alone gave a skew of 0.685 ns (run 36), where run 25 gave
 0.583 ns on the same flow. Letting each buffer, delay cell and gate copy
 that the tree and repair add join its lane's group, when everything it
 drives is in that lane, brought the clock buffers into the tiles, but with
-release 2.0's gate copies it raised the skew to 0.883 ns and broke hold
-(run 27). Without the copies it gave the lowest power of the trials
+release 2.0's gate copies and tiles of whole rows it raised the skew to
+0.883 ns and broke hold (run 27). Without the copies it gave the lowest power of the trials
 (run 37) and still missed the skew limit. Neither change was kept, and the
 drop was not measured after either, since only a whole sign-off run
 measures it. The hold margin of the reference inputs was not changed.
