@@ -33,7 +33,8 @@ The commit column of the run table gives 84525ef for every trial: the flow
 of that commit holds every change tried, and each trial set its own values
 after ``flow/setup.tcl`` in copies of the place, clock-tree and route
 scripts. Run 26 used the tile height of release 2.0 (657 um), the
-others a tile of whole rows (657.72 um). One further trial,
+others a tile of whole rows (657.72 um). Run 26 ran before the lane groups were
+written, which equals leaving them out. One further trial,
 whose route stage ran a script that was edited while it ran, and one that
 was stopped for the same reason, are not counted.
 
