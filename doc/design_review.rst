@@ -104,3 +104,18 @@ S-2   medium   The ring cannot know the cycle of a   Reference word 0 is the fir
 S-3   low      A forgetting factor below 0.5 makes   Supported range 0.5 to 1 - 2^-16,     Model only
                the inverse of lambda overflow.       inverse lambda saturates below.
 ===== ======== ===================================== ===================================== ==================================
+
+Release 2.1: clock gating of held registers
+-------------------------------------------
+
+===== ======== ===================================== ===================================== ==================================
+case  severity failing case                          fix                                   test or run
+===== ======== ===================================== ===================================== ==================================
+G-1   high     A word moved behind its own clock     Each new gate's enable is the word's  Every run of the top-level
+               gate misses a load, or takes one,     old load condition, with the unit's   testbench bit-exact, the unit
+               when its enable differs from the old  run condition where the word used the testbenches, equivalence of the
+               load condition in any cycle, such as  unit's gated clock, so the word loads placed netlist, and sign-off's
+               a stall, a replay, an abort or a      in the same cycles. The gate's test   mutants on the new RTL; the scan
+               reset. In scan shift the word must    enable is ``scan_en``, as on every    shift test for the chains
+               still shift.                          other gate.
+===== ======== ===================================== ===================================== ==================================

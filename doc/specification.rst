@@ -503,6 +503,43 @@ synchronized level arrives.
 * When the ring node sees the core in reset while a transfer is open, it
   ends that transfer with an error response and lowers its request level.
 
+Clock gating of held registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every unit clock gates its pipeline with ``~stall_q`` or its own run
+condition, and the lanes' accumulators and the boundary cell's tables have a
+gate for each word. On the workload of release 2.0 (run 25), 2,346 further
+registers were clocked in more than half of the cycles while their outputs
+changed in less than 2% of them, and they took 12.6 mW of internal power:
+
+================ ========= ========================================================
+unit             registers words
+================ ========= ========================================================
+boundary cell    704       ``alpha_history``, ``negated_re``, ``negated_im``,
+                           ``mantissa_history``, ``ratio_quotient``, ``d_init_q``
+binning          593       ``first_*_q``, ``second_*_q``, ``memory_data_q``,
+                           ``left_q``, ``right_q``
+register block   328       ``ring_wdata``, ``data_q``, ``d_init_q``,
+                           ``write_hold_q``, ``read_hold_q``, ``response_data``
+basis generator  305       ``next_terms``, ``product``, ``square_sum``
+capture          187       ``obs_word_q``, ``ref_word_q``, write data
+sequencer        167       ``weight_re``, ``weight_im``, ``longest_q``
+lanes            60        ``stage_address``, ``access_data_q``
+================ ========= ========================================================
+
+From release 2.1, a word that has its own load condition in the RTL is
+clocked through a ``clock_gate`` whose enable is exactly that condition,
+together with the unit's run condition where the word used the unit's gated
+clock. The word then loads in the same cycles as before, and synthesis gives
+it plain flops without the enable multiplexer. A word written by index gets
+a gate for each entry. Words without a load condition of their own, and
+groups of fewer than eight registers, stay on their unit's clock.
+
+The new gates add one ``sg13g2_slgcp_1`` each and a few cells of enable
+logic, against the enable multiplexers that they remove. Release 2.1 may
+therefore have up to 87,200 synthesized cells, against release 1.1's
+86,996, should the enable logic outweigh the multiplexers.
+
 Floorplan
 ---------
 
@@ -651,6 +688,9 @@ global-route overflow at detailed routing    none: no gcell edge over its
 
 An RTL change that gates registers may add cells beyond 86,996 only up to a
 count that is written here, with its reason, before its first run.
+
+The gating of held registers (Clocks and resets, Clock gating of held
+registers) is such a change, and its count is 87,200.
 
 Scan
 ----
