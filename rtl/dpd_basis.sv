@@ -55,14 +55,30 @@ module dpd_basis
     end
   end
 
-  always_ff @(posedge run_clk) begin
-    if (block_start) begin
-      next_sample <= '0;
-    end else if (term_request) begin
-      next_sample <= next_sample + 9'd1;
-      ref_read_addr <= next_sample[7:0];
-      outside <= next_sample[8];
-    end
+  logic sample_clk;
+  logic address_clk;
+
+  clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (~stall_q & (block_start | term_request)),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    next_sample <= block_start ? 9'd0 : next_sample + 9'd1;
+  end
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (~stall_q & term_request & ~block_start),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    ref_read_addr <= next_sample[7:0];
+    outside <= next_sample[8];
   end
 
   logic signed [15:0] x_re;
@@ -105,21 +121,105 @@ module dpd_basis
 
   always_ff @(posedge run_clk) begin
     product <= factor_a * factor_b;
-    case (step)
-      5'd5: begin
-        x_re <= outside ? 16'sd0 : ref_read_data[31:16];
-        x_im <= outside ? 16'sd0 : ref_read_data[15:0];
-      end
-      5'd7: square_sum <= 33'(product);
-      5'd8: square_sum <= square_sum + 33'(product);
-      5'd9: power <= 17'(saturate_unsigned(round_shift(64'(square_sum), 15), 17));
-      5'd11: t3_re <= 16'(saturate(round_shift(64'(product), 15), 16));
-      5'd12: t3_im <= 16'(saturate(round_shift(64'(product), 15), 16));
-      5'd14: t5_re <= 16'(saturate(round_shift(64'(product), 15), 16));
-      5'd15: t5_im <= 16'(saturate(round_shift(64'(product), 15), 16));
-      5'd16: next_terms <= {x_re, x_im, t3_re, t3_im, t5_re, t5_im};
-      default: ;
-    endcase
+  end
+
+  // one clock gate per step of the term engine in place of hold multiplexers
+  logic x_clk;
+  logic square_clk;
+  logic power_clk;
+  logic t3_re_clk;
+  logic t3_im_clk;
+  logic t5_re_clk;
+  logic t5_im_clk;
+  logic terms_clk;
+
+  clock_gate u_x_gate (
+    .clk         (clk),
+    .enable      (~stall_q & step == 5'd5),
+    .test_enable (scan_en),
+    .gated_clk   (x_clk)
+  );
+
+  always_ff @(posedge x_clk) begin
+    x_re <= outside ? 16'sd0 : ref_read_data[31:16];
+    x_im <= outside ? 16'sd0 : ref_read_data[15:0];
+  end
+
+  clock_gate u_square_gate (
+    .clk         (clk),
+    .enable      (~stall_q & (step == 5'd7 | step == 5'd8)),
+    .test_enable (scan_en),
+    .gated_clk   (square_clk)
+  );
+
+  always_ff @(posedge square_clk) begin
+    square_sum <= step == 5'd7 ? 33'(product) : square_sum + 33'(product);
+  end
+
+  clock_gate u_power_gate (
+    .clk         (clk),
+    .enable      (~stall_q & step == 5'd9),
+    .test_enable (scan_en),
+    .gated_clk   (power_clk)
+  );
+
+  always_ff @(posedge power_clk) begin
+    power <= 17'(saturate_unsigned(round_shift(64'(square_sum), 15), 17));
+  end
+
+  clock_gate u_t3_re_gate (
+    .clk         (clk),
+    .enable      (~stall_q & step == 5'd11),
+    .test_enable (scan_en),
+    .gated_clk   (t3_re_clk)
+  );
+
+  always_ff @(posedge t3_re_clk) begin
+    t3_re <= 16'(saturate(round_shift(64'(product), 15), 16));
+  end
+
+  clock_gate u_t3_im_gate (
+    .clk         (clk),
+    .enable      (~stall_q & step == 5'd12),
+    .test_enable (scan_en),
+    .gated_clk   (t3_im_clk)
+  );
+
+  always_ff @(posedge t3_im_clk) begin
+    t3_im <= 16'(saturate(round_shift(64'(product), 15), 16));
+  end
+
+  clock_gate u_t5_re_gate (
+    .clk         (clk),
+    .enable      (~stall_q & step == 5'd14),
+    .test_enable (scan_en),
+    .gated_clk   (t5_re_clk)
+  );
+
+  always_ff @(posedge t5_re_clk) begin
+    t5_re <= 16'(saturate(round_shift(64'(product), 15), 16));
+  end
+
+  clock_gate u_t5_im_gate (
+    .clk         (clk),
+    .enable      (~stall_q & step == 5'd15),
+    .test_enable (scan_en),
+    .gated_clk   (t5_im_clk)
+  );
+
+  always_ff @(posedge t5_im_clk) begin
+    t5_im <= 16'(saturate(round_shift(64'(product), 15), 16));
+  end
+
+  clock_gate u_terms_gate (
+    .clk         (clk),
+    .enable      (~stall_q & step == 5'd16),
+    .test_enable (scan_en),
+    .gated_clk   (terms_clk)
+  );
+
+  always_ff @(posedge terms_clk) begin
+    next_terms <= {x_re, x_im, t3_re, t3_im, t5_re, t5_im};
   end
 
   // delay line, tap m holds sample n + 1 - m during update n

@@ -101,7 +101,6 @@ module dpd_binning (
       start_pending_q <= 1'b0;
       issuing_q <= 1'b0;
       issue_phase_q <= 1'b0;
-      pair_index_q <= 8'd0;
     end else if (abort_now) begin
       start_pending_q <= 1'b0;
       issuing_q <= 1'b0;
@@ -109,18 +108,34 @@ module dpd_binning (
       start_pending_q <= 1'b0;
       issuing_q <= 1'b1;
       issue_phase_q <= 1'b0;
-      pair_index_q <= 8'd0;
     end else begin
       if (binning_start) begin
         start_pending_q <= 1'b1;
       end
       issue_phase_q <= issuing_q & ~issue_phase_q;
-      if (issue) begin
-        pair_index_q <= pair_index_q + 8'd1;
-        if (pair_index_q == 8'd255) begin
-          issuing_q <= 1'b0;
-        end
+      if (issue && pair_index_q == 8'd255) begin
+        issuing_q <= 1'b0;
       end
+    end
+  end
+
+  // pair index
+  logic pair_clk;
+
+  clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (~stall_q & ~abort_now & (start_now | issue)),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_index_q <= 8'd0;
+    end else if (start_now) begin
+      pair_index_q <= 8'd0;
+    end else begin
+      pair_index_q <= pair_index_q + 8'd1;
     end
   end
 
@@ -135,11 +150,18 @@ module dpd_binning (
     end
   end
 
-  always_ff @(posedge pipe_clk) begin
-    if (issue) begin
-      bin_ref_read_addr <= pair_index_q;
-      bin_obs_read_addr <= pair_index_q;
-    end
+  logic read_address_clk;
+
+  clock_gate u_read_address_gate (
+    .clk         (clk),
+    .enable      (~stall_q & issue),
+    .test_enable (scan_en),
+    .gated_clk   (read_address_clk)
+  );
+
+  always_ff @(posedge read_address_clk) begin
+    bin_ref_read_addr <= pair_index_q;
+    bin_obs_read_addr <= pair_index_q;
   end
 
   // stage valids: buffer read, read registers, first operands, second operands, bin index, bin read, sum
@@ -171,7 +193,16 @@ module dpd_binning (
   assign obs_im = obs_read_data[15:0];
 
   // the read registers hold the pair for both cycles
-  always_ff @(posedge pipe_clk) begin
+  logic operand_clk;
+
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (~stall_q & (stage_valid_q[1] | stage_valid_q[2])),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
     if (stage_valid_q[1]) begin
       left_q[0] <= ref_re;
       right_q[0] <= ref_re;
@@ -179,7 +210,7 @@ module dpd_binning (
       right_q[1] <= ref_im;
       left_q[2] <= obs_re;
       right_q[2] <= ref_re;
-    end else if (stage_valid_q[2]) begin
+    end else begin
       left_q[0] <= obs_im;
       right_q[0] <= ref_im;
       left_q[1] <= obs_im;
@@ -217,15 +248,32 @@ module dpd_binning (
     end
   end
 
-  always_ff @(posedge pipe_clk) begin
-    if (stage_valid_q[2]) begin
-      first_upper_q <= upper;
-      first_lower_q <= lower;
-    end
-    if (stage_valid_q[3]) begin
-      second_upper_q <= upper;
-      second_lower_q <= lower;
-    end
+  // product registers of the pair's first and second cycles
+  logic first_clk;
+  logic second_clk;
+
+  clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (~stall_q & stage_valid_q[2]),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (~stall_q & stage_valid_q[3]),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_upper_q <= upper;
+    first_lower_q <= lower;
+  end
+
+  always_ff @(posedge second_clk) begin
+    second_upper_q <= upper;
+    second_lower_q <= lower;
   end
 
   // bin index and the narrowed correlation
@@ -264,17 +312,33 @@ module dpd_binning (
   logic [14:0] sum_real_q;
   logic [14:0] sum_imag_q;
 
-  always_ff @(posedge pipe_clk) begin
-    if (stage_valid_q[4]) begin
-      bin_index_q <= bin_index;
-      real_part_q <= real_part;
-      imag_part_q <= imag_part;
-    end
-    if (stage_valid_q[5]) begin
-      sum_bin_q <= bin_index_q;
-      sum_real_q <= real_part_q;
-      sum_imag_q <= imag_part_q;
-    end
+  logic part_clk;
+  logic sum_clk;
+
+  clock_gate u_part_gate (
+    .clk         (clk),
+    .enable      (~stall_q & stage_valid_q[4]),
+    .test_enable (scan_en),
+    .gated_clk   (part_clk)
+  );
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (~stall_q & stage_valid_q[5]),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge part_clk) begin
+    bin_index_q <= bin_index;
+    real_part_q <= real_part;
+    imag_part_q <= imag_part;
+  end
+
+  always_ff @(posedge sum_clk) begin
+    sum_bin_q <= bin_index_q;
+    sum_real_q <= real_part_q;
+    sum_imag_q <= imag_part_q;
   end
 
   // bin memory access registers, reset synchronously
@@ -324,7 +388,6 @@ module dpd_binning (
         memory_enable_q <= 1'b1;
         memory_write_q <= 1'b1;
         memory_addr_q <= sum_bin_q;
-        memory_data_q <= new_word;
         forward_q <= 1'b1;
         forward_bin_q <= sum_bin_q;
         write_pending_q <= 1'b1;
@@ -332,12 +395,27 @@ module dpd_binning (
         memory_enable_q <= 1'b1;
         memory_write_q <= 1'b1;
         memory_addr_q <= clear_addr_q;
-        memory_data_q <= 64'd0;
       end
       if (start_now) begin
         forward_q <= 1'b0;
       end
     end
+  end
+
+  // bin write data
+  // the enable needs no rst_n term, since sum_stage and clearing_q are held low by their
+  // asynchronous reset while rst_n is low
+  logic memory_data_clk;
+
+  clock_gate u_memory_data_gate (
+    .clk         (clk),
+    .enable      (~stall_q & ~abort_now & ~stage_valid_q[4] & (sum_stage | clearing_q)),
+    .test_enable (scan_en),
+    .gated_clk   (memory_data_clk)
+  );
+
+  always_ff @(posedge memory_data_clk) begin
+    memory_data_q <= sum_stage ? new_word : 64'd0;
   end
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin

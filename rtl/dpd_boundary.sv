@@ -39,27 +39,44 @@ module dpd_boundary
   );
 
   // block settings
+  logic setting_clk;
   logic [19:0] alpha_start;
   logic [31:0] d_init_q;
 
-  always_ff @(posedge run_clk) begin
-    if (block_start) begin
-      alpha_start <= {lambda, 4'd0};
-      d_init_q <= d_init;
-    end
+  clock_gate u_setting_gate (
+    .clk         (clk),
+    .enable      (~stall_q & block_start),
+    .test_enable (scan_en),
+    .gated_clk   (setting_clk)
+  );
+
+  always_ff @(posedge setting_clk) begin
+    alpha_start <= {lambda, 4'd0};
+    d_init_q <= d_init;
   end
 
   // observation word of the update
+  logic cycle_clk;
+  logic address_clk;
+  logic desired_clk;
   logic [7:0] cycle_q;
   logic signed [15:0] desired_re;
   logic signed [15:0] desired_im;
 
-  always_ff @(posedge run_clk or negedge rst_n) begin
+  clock_gate u_cycle_gate (
+    .clk         (clk),
+    .enable      (~stall_q & (update_start | cycle_q != 8'hFF)),
+    .test_enable (scan_en),
+    .gated_clk   (cycle_clk)
+  );
+
+  always_ff @(posedge cycle_clk or negedge rst_n) begin
     if (!rst_n) begin
       cycle_q <= 8'hFF;
+    end else if (update_start) begin
+      cycle_q <= 8'd1;
     end else begin
-      if (update_start) cycle_q <= 8'd1;
-      else if (cycle_q != 8'hFF) cycle_q <= cycle_q + 8'd1;
+      cycle_q <= cycle_q + 8'd1;
     end
   end
 
@@ -72,12 +89,27 @@ module dpd_boundary
     end
   end
 
-  always_ff @(posedge run_clk) begin
-    if (update_start) obs_read_addr <= sample;
-    if (cycle_q == 8'd8) begin
-      desired_re <= obs_read_data[31:16];
-      desired_im <= obs_read_data[15:0];
-    end
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (~stall_q & update_start),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    obs_read_addr <= sample;
+  end
+
+  clock_gate u_desired_gate (
+    .clk         (clk),
+    .enable      (~stall_q & cycle_q == 8'd8),
+    .test_enable (scan_en),
+    .gated_clk   (desired_clk)
+  );
+
+  always_ff @(posedge desired_clk) begin
+    desired_re <= obs_read_data[31:16];
+    desired_im <= obs_read_data[15:0];
   end
 
   // the lanes' column sums and h_j cross the block into plain registers
@@ -202,12 +234,33 @@ module dpd_boundary
     end
   end
 
-  always_ff @(posedge run_clk) begin
-    if (sum_valid) begin
-      job_im <= g_im;
-      job_diagonal <= read_diagonal;
-      negated_re[issue_count] <= is_error ? 25'(g_re) : -25'(g_re);
-      negated_im[issue_count] <= is_error ? 25'(g_im) : -25'(g_im);
+  logic job_clk;
+
+  clock_gate u_job_gate (
+    .clk         (clk),
+    .enable      (~stall_q & sum_valid),
+    .test_enable (scan_en),
+    .gated_clk   (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    job_im <= g_im;
+    job_diagonal <= read_diagonal;
+  end
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_issue
+    logic negated_clk;
+
+    clock_gate u_negated_gate (
+      .clk         (clk),
+      .enable      (~stall_q & sum_valid & issue_count == 2'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (negated_clk)
+    );
+
+    always_ff @(posedge negated_clk) begin
+      negated_re[slot] <= is_error ? 25'(g_re) : -25'(g_re);
+      negated_im[slot] <= is_error ? 25'(g_im) : -25'(g_im);
     end
   end
 
@@ -218,8 +271,16 @@ module dpd_boundary
   logic signed [24:0] g_right;
   logic signed [49:0] g_product;
   logic [20:0] y_q;
+  logic g_clk;
 
-  always_ff @(posedge run_clk) begin
+  clock_gate u_g_gate (
+    .clk         (clk),
+    .enable      (~stall_q & (sum_valid | age_valid[0] | age_valid[13] | age_valid[14])),
+    .test_enable (scan_en),
+    .gated_clk   (g_clk)
+  );
+
+  always_ff @(posedge g_clk) begin
     if (sum_valid) begin
       g_left <= 25'(g_re);
       g_right <= 25'(g_re);
@@ -229,10 +290,13 @@ module dpd_boundary
     end else if (age_valid[13]) begin
       g_left <= negated_re[job_slot[13]];
       g_right <= $signed({4'd0, y_q});
-    end else if (age_valid[14]) begin
+    end else begin
       g_left <= negated_im[job_slot[14]];
       g_right <= $signed({4'd0, y_q});
     end
+  end
+
+  always_ff @(posedge run_clk) begin
     g_product <= g_left * g_right;
   end
 
@@ -242,8 +306,17 @@ module dpd_boundary
 
   assign q_value = 24'(saturate_unsigned(round_shift(64'({16'd0, square_first}) + 64'(g_product), 22), 24));
 
-  always_ff @(posedge run_clk) begin
-    if (age_valid[1]) square_first <= 48'(g_product);
+  logic first_clk;
+
+  clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (~stall_q & age_valid[1]),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    square_first <= 48'(g_product);
   end
 
   // p_j: shift by 20 + E_j at ages 15 and 16, round at 16 and 17, into the table at 18
@@ -264,7 +337,19 @@ module dpd_boundary
   always_ff @(posedge run_clk) begin
     p_quotient <= p_wide[81:32];
     p_round <= p_wide[31] & ((|p_wide[30:0]) | p_wide[32]);
-    if (age_valid[16]) p_first <= p_value;
+  end
+
+  logic p_clk;
+
+  clock_gate u_p_gate (
+    .clk         (clk),
+    .enable      (~stall_q & age_valid[16]),
+    .test_enable (scan_en),
+    .gated_clk   (p_clk)
+  );
+
+  always_ff @(posedge p_clk) begin
+    p_first <= p_value;
   end
 
   // update parity of each table entry, for the assertions below: an early column belongs to the next update
@@ -284,8 +369,16 @@ module dpd_boundary
   logic signed [32:0] d_left;
   logic signed [24:0] d_right;
   logic signed [57:0] d_product;
+  logic d_clk;
 
-  always_ff @(posedge run_clk) begin
+  clock_gate u_d_gate (
+    .clk         (clk),
+    .enable      (~stall_q & (sum_valid | age_valid[0] | age_valid[2] | age_valid[13])),
+    .test_enable (scan_en),
+    .gated_clk   (d_clk)
+  );
+
+  always_ff @(posedge d_clk) begin
     if (sum_valid) begin
       d_left <= $signed({1'b0, read_diagonal});
       d_right <= 25'(g_re);
@@ -295,10 +388,13 @@ module dpd_boundary
     end else if (age_valid[2]) begin
       d_left <= $signed({1'b0, job_diagonal});
       d_right <= $signed({1'b0, q_value});
-    end else if (age_valid[13]) begin
+    end else begin
       d_left <= $signed({1'b0, alpha_history[job_slot[13] - 2'd1]});
       d_right <= $signed({4'd0, y_q});
     end
+  end
+
+  always_ff @(posedge run_clk) begin
     d_product <= d_left * d_right;
   end
 
@@ -312,8 +408,8 @@ module dpd_boundary
   assign v_value = 24'(saturate(round_shift(64'(d_product), 25), 24));
   assign job_has_column = age_index[2] != 5'(WEIGHT_COLUMN);
 
-  always_ff @(posedge run_clk) begin
-    if (age_valid[1]) v_first <= v_value;
+  always_ff @(posedge first_clk) begin
+    v_first <= v_value;
   end
 
   always_ff @(posedge run_clk or negedge rst_n) begin
@@ -329,10 +425,24 @@ module dpd_boundary
 
   assign s_term = 32'(saturate_unsigned(round_shift(64'(d_product), 16), 32));
 
-  always_ff @(posedge run_clk) begin
-    if (sum_valid && sum_index == 5'd0) begin
+  logic alpha_clk;
+  logic alpha_load;
+  logic alpha_step;
+
+  assign alpha_load = sum_valid && sum_index == 5'd0;
+  assign alpha_step = age_valid[4] && age_index[4] != 5'(WEIGHT_COLUMN);
+
+  clock_gate u_alpha_gate (
+    .clk         (clk),
+    .enable      (~stall_q & (alpha_load | alpha_step)),
+    .test_enable (scan_en),
+    .gated_clk   (alpha_clk)
+  );
+
+  always_ff @(posedge alpha_clk) begin
+    if (alpha_load) begin
       alpha_q <= 32'(alpha_start);
-    end else if (age_valid[4] && age_index[4] != 5'(WEIGHT_COLUMN)) begin
+    end else begin
       alpha_q <= 32'(saturate_unsigned(64'(alpha_q) + 64'(s_term), 32));
     end
   end
@@ -355,13 +465,34 @@ module dpd_boundary
 
   assign normalized = alpha_nonzero << leading_zeros;
 
-  always_ff @(posedge run_clk) begin
-    if (age_valid[2]) begin
-      mantissa_history[job_slot[2]] <= normalized[31:12];
-      exponent_history[job_slot[2]] <= 6'(6'sd11 - $signed({1'b0, leading_zeros}));
-      alpha_history[job_slot[2]] <= alpha_q;
-      seed_q <= SEEDS[normalized[30:25]*10 +: 10];
+  for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+    logic history_clk;
+
+    clock_gate u_history_gate (
+      .clk         (clk),
+      .enable      (~stall_q & age_valid[2] & job_slot[2] == 2'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (history_clk)
+    );
+
+    always_ff @(posedge history_clk) begin
+      mantissa_history[slot] <= normalized[31:12];
+      exponent_history[slot] <= 6'(6'sd11 - $signed({1'b0, leading_zeros}));
+      alpha_history[slot] <= alpha_q;
     end
+  end
+
+  logic seed_clk;
+
+  clock_gate u_seed_gate (
+    .clk         (clk),
+    .enable      (~stall_q & age_valid[2]),
+    .test_enable (scan_en),
+    .gated_clk   (seed_clk)
+  );
+
+  always_ff @(posedge seed_clk) begin
+    seed_q <= SEEDS[normalized[30:25]*10 +: 10];
   end
 
   // multiplier R: M seed (3), seed z1 (5), M y1 (8), y1 z2 (10)
@@ -377,7 +508,18 @@ module dpd_boundary
   assign z_second = 23'sd2097152 - 23'(round_shift(64'(r_product), 19));
   assign z_value = age_valid[4] ? z_first : z_second;
 
-  always_ff @(posedge run_clk) begin
+  logic r_clk;
+  logic y1_clk;
+  logic y_clk;
+
+  clock_gate u_r_gate (
+    .clk         (clk),
+    .enable      (~stall_q & (age_valid[2] | age_valid[4] | age_valid[7] | age_valid[9])),
+    .test_enable (scan_en),
+    .gated_clk   (r_clk)
+  );
+
+  always_ff @(posedge r_clk) begin
     if (age_valid[2]) begin
       r_left <= 21'(normalized[31:12]);
       r_right <= $signed({13'd0, SEEDS[normalized[30:25]*10 +: 10]});
@@ -387,13 +529,36 @@ module dpd_boundary
     end else if (age_valid[7]) begin
       r_left <= 21'(mantissa_history[job_slot[7]]);
       r_right <= $signed({2'd0, y1_q});
-    end else if (age_valid[9]) begin
+    end else begin
       r_left <= y1_q;
       r_right <= z_value;
     end
+  end
+
+  always_ff @(posedge run_clk) begin
     r_product <= $signed({1'b0, r_left}) * r_right;
-    if (age_valid[6]) y1_q <= 21'(saturate_unsigned(round_shift(64'(r_product), 10), 21));
-    if (age_valid[11]) y_q <= 21'(saturate_unsigned(round_shift(64'(r_product), 20), 21));
+  end
+
+  clock_gate u_y1_gate (
+    .clk         (clk),
+    .enable      (~stall_q & age_valid[6]),
+    .test_enable (scan_en),
+    .gated_clk   (y1_clk)
+  );
+
+  always_ff @(posedge y1_clk) begin
+    y1_q <= 21'(saturate_unsigned(round_shift(64'(r_product), 10), 21));
+  end
+
+  clock_gate u_y_gate (
+    .clk         (clk),
+    .enable      (~stall_q & age_valid[11]),
+    .test_enable (scan_en),
+    .gated_clk   (y_clk)
+  );
+
+  always_ff @(posedge y_clk) begin
+    y_q <= 21'(saturate_unsigned(round_shift(64'(r_product), 20), 21));
   end
 
   // inverse lambda from job 0
@@ -404,10 +569,17 @@ module dpd_boundary
   assign lambda_exponent = exponent_history[job_slot[12]];
   assign lambda_shifted = {22'd0, y_q} << (6'd0 - lambda_exponent);
 
-  always_ff @(posedge run_clk) begin
-    if (age_valid[12] && age_index[12] == 5'd0) begin
-      inverse_lambda <= lambda_shifted[42:22] != '0 ? 22'h3FFFFF : lambda_shifted[21:0];
-    end
+  logic lambda_clk;
+
+  clock_gate u_lambda_gate (
+    .clk         (clk),
+    .enable      (~stall_q & age_valid[12] & age_index[12] == 5'd0),
+    .test_enable (scan_en),
+    .gated_clk   (lambda_clk)
+  );
+
+  always_ff @(posedge lambda_clk) begin
+    inverse_lambda <= lambda_shifted[42:22] != '0 ? 22'h3FFFFF : lambda_shifted[21:0];
   end
 
   // ratio_(j-1) = alpha_(j-1) y_j: shift at 15, round at 16
@@ -419,11 +591,18 @@ module dpd_boundary
   assign ratio_wide = {53'(d_product), 32'd0} >> p_shift;
   assign ratio_value = 21'(saturate_unsigned(64'({11'd0, ratio_quotient}) + 64'(ratio_round), 21));
 
-  always_ff @(posedge run_clk) begin
-    if (age_valid[15]) begin
-      ratio_quotient <= ratio_wide[84:32];
-      ratio_round <= ratio_wide[31] & ((|ratio_wide[30:0]) | ratio_wide[32]);
-    end
+  logic ratio_clk;
+
+  clock_gate u_ratio_gate (
+    .clk         (clk),
+    .enable      (~stall_q & age_valid[15]),
+    .test_enable (scan_en),
+    .gated_clk   (ratio_clk)
+  );
+
+  always_ff @(posedge ratio_clk) begin
+    ratio_quotient <= ratio_wide[84:32];
+    ratio_round <= ratio_wide[31] & ((|ratio_wide[30:0]) | ratio_wide[32]);
   end
 
   // multiplier E: D_(j-1) ratio (17), times inverse lambda (19), D_(j-1) written at 21
@@ -439,14 +618,26 @@ module dpd_boundary
     end
   end
 
-  always_ff @(posedge run_clk) begin
+  logic e_clk;
+
+  clock_gate u_e_gate (
+    .clk         (clk),
+    .enable      (~stall_q & (age_valid[16] | age_valid[18])),
+    .test_enable (scan_en),
+    .gated_clk   (e_clk)
+  );
+
+  always_ff @(posedge e_clk) begin
     if (age_valid[16]) begin
       e_left <= previous_diagonal;
       e_right <= 22'(ratio_value);
-    end else if (age_valid[18]) begin
+    end else begin
       e_left <= 32'(saturate_unsigned(round_shift(64'({10'd0, e_product}), 20), 32));
       e_right <= inverse_lambda;
     end
+  end
+
+  always_ff @(posedge run_clk) begin
     e_product <= e_left * e_right;
   end
 
@@ -547,18 +738,39 @@ module dpd_boundary
       end
     end
 
-    always_ff @(posedge run_clk) begin
-      if (slot_valid[lane]) begin
-        column_q[lane] <= column;
-        gain_row_q[lane] <= slot_gain_row[lane*5 +: 5];
-      end
+    logic slot_clk;
+    logic source_clk;
+
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (~stall_q & slot_valid[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      column_q[lane] <= column;
+      gain_row_q[lane] <= slot_gain_row[lane*5 +: 5];
+    end
+
+    clock_gate u_source_gate (
+      .clk         (clk),
+      .enable      (~stall_q & (params_zero | slot_valid[lane] | second_q[lane])),
+      .test_enable (scan_en),
+      .gated_clk   (source_clk)
+    );
+
+    always_ff @(posedge source_clk) begin
       if (params_zero) begin
         source_param[lane] <= '0;
       end else if (slot_valid[lane]) begin
         source_param[lane] <= first_value;
-      end else if (second_q[lane]) begin
+      end else begin
         source_param[lane] <= second_value;
       end
+    end
+
+    always_ff @(posedge run_clk) begin
       repeat_param[lane] <= source_param[lane];
     end
 

@@ -75,8 +75,6 @@ module dpd_capture (
     if (!rst_n) begin
       armed_q <= 1'b0;
       running_q <= 1'b0;
-      elapsed_q <= 9'd0;
-      delay_q <= 8'd0;
       capture_done <= 1'b0;
       capture_error <= 1'b0;
     end else begin
@@ -88,8 +86,6 @@ module dpd_capture (
       end else if (capture_start) begin
         armed_q <= 1'b1;
         running_q <= 1'b0;
-        elapsed_q <= 9'd0;
-        delay_q <= obs_delay;
       end else if (timing) begin
         armed_q <= 1'b0;
         if (missing) begin
@@ -100,9 +96,44 @@ module dpd_capture (
           capture_done <= 1'b1;
         end else begin
           running_q <= 1'b1;
-          elapsed_q <= elapsed_q + 9'd1;
         end
       end
+    end
+  end
+
+  // word count and delay
+  logic elapsed_clk;
+  logic delay_clk;
+
+  clock_gate u_elapsed_gate (
+    .clk         (clk),
+    .enable      (~abort & (capture_start | (timing & ~missing & ~last_word))),
+    .test_enable (scan_en),
+    .gated_clk   (elapsed_clk)
+  );
+
+  clock_gate u_delay_gate (
+    .clk         (clk),
+    .enable      (~abort & capture_start),
+    .test_enable (scan_en),
+    .gated_clk   (delay_clk)
+  );
+
+  always_ff @(posedge elapsed_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      elapsed_q <= 9'd0;
+    end else if (capture_start) begin
+      elapsed_q <= 9'd0;
+    end else begin
+      elapsed_q <= elapsed_q + 9'd1;
+    end
+  end
+
+  always_ff @(posedge delay_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_q <= 8'd0;
+    end else begin
+      delay_q <= obs_delay;
     end
   end
 

@@ -236,12 +236,20 @@ module dpd_lane
   end
 
   always_ff @(posedge run_clk) begin
-    if (stage_valid[4]) begin
-      access_address_q <= stage_address[4];
-      access_data_q <= {8'd0, word_re, word_im};
-    end else begin
-      access_address_q <= slot_address;
-    end
+    access_address_q <= stage_valid[4] ? stage_address[4] : slot_address;
+  end
+
+  logic data_clk;
+
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (~stall_q & stage_valid[4]),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    access_data_q <= {8'd0, word_re, word_im};
   end
 
   // record of the access performed on each running edge

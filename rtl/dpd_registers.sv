@@ -114,13 +114,19 @@ module dpd_registers #(
   logic        write_q;
   logic [11:0] addr_q;
   logic [31:0] data_q;
+  logic        request_clk;
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      write_q <= request_write;
-      addr_q <= request_addr;
-      data_q <= request_data;
-    end
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    write_q <= request_write;
+    addr_q <= request_addr;
+    data_q <= request_data;
   end
 
   // address decode
@@ -230,21 +236,61 @@ module dpd_registers #(
     if (!rst_n) begin
       halt_q <= 1'b0;
       hold_coefficients_q <= 1'b0;
+    end else if (register_write & (addr_q[3:0] == 4'h1)) begin
+      halt_q <= data_q[0];
+      hold_coefficients_q <= data_q[1];
+    end
+  end
+
+  // parameter registers
+  // the gates of registers with a reset also open while the reset is low, so a reset that is low
+  // from power-up without an edge still clears them at the first clock edge
+  logic obs_delay_clk;
+  logic lambda_clk;
+  logic d_init_clk;
+
+  clock_gate u_obs_delay_gate (
+    .clk         (clk),
+    .enable      (~rst_n | (register_write & (addr_q[3:0] == 4'h4))),
+    .test_enable (scan_en),
+    .gated_clk   (obs_delay_clk)
+  );
+
+  clock_gate u_lambda_gate (
+    .clk         (clk),
+    .enable      (~rst_n | (register_write & (addr_q[3:0] == 4'h5))),
+    .test_enable (scan_en),
+    .gated_clk   (lambda_clk)
+  );
+
+  clock_gate u_d_init_gate (
+    .clk         (clk),
+    .enable      (~rst_n | (register_write & (addr_q[3:0] == 4'h6))),
+    .test_enable (scan_en),
+    .gated_clk   (d_init_clk)
+  );
+
+  always_ff @(posedge obs_delay_clk or negedge rst_n) begin
+    if (!rst_n) begin
       obs_delay_q <= 8'd0;
+    end else begin
+      obs_delay_q <= data_q[7:0];
+    end
+  end
+
+  always_ff @(posedge lambda_clk or negedge rst_n) begin
+    if (!rst_n) begin
       lambda_q <= 16'hfd71;
+    end else begin
+      lambda_q <= data_q[15:0];
+    end
+  end
+
+  always_ff @(posedge d_init_clk or negedge rst_n) begin
+    if (!rst_n) begin
       d_init_q <= 32'h0040_0000;
-    end else if (register_write) begin
-      case (addr_q[3:0])
-        4'h1: begin
-          halt_q <= data_q[0];
-          hold_coefficients_q <= data_q[1];
-        end
-        4'h4: obs_delay_q <= data_q[7:0];
-        4'h5: lambda_q <= data_q[15:0];
-        4'h6: d_init_q <= data_q;
-        default: begin
-        end
-      endcase
+    end else begin
+      d_init_q <= data_q;
     end
   end
 
@@ -310,8 +356,6 @@ module dpd_registers #(
       start_refused_flag_q <= 1'b0;
       bin_overflow_flag_q <= 1'b0;
       aborted_flag_q <= 1'b0;
-      blocks_q <= 16'd0;
-      update_cycles_q <= 16'd0;
     end else begin
       if (clear_status) begin
         done_flag_q <= 1'b0;
@@ -335,10 +379,25 @@ module dpd_registers #(
       if (aborted | (command_write & data_q[4])) begin
         aborted_flag_q <= 1'b1;
       end
-      if (block_counted) begin
-        blocks_q <= blocks_q + 16'd1;
-        update_cycles_q <= update_cycles;
-      end
+    end
+  end
+
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (~rst_n | block_counted),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blocks_q <= 16'd0;
+      update_cycles_q <= 16'd0;
+    end else begin
+      blocks_q <= blocks_q + 16'd1;
+      update_cycles_q <= update_cycles;
     end
   end
 
@@ -355,14 +414,20 @@ module dpd_registers #(
 
   logic [31:0] write_hold_q;
   logic [31:0] read_hold_q;
+  logic        access_clk;
 
-  always_ff @(posedge clk) begin
-    if ((state_q == DECODE) & is_memory & ~upper_half & ~memory_busy) begin
-      ring_target <= memory_target;
-      ring_write <= write_q;
-      ring_addr <= memory_word;
-      ring_wdata <= {write_hold_q, data_q};
-    end
+  clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      ((state_q == DECODE) & is_memory & ~upper_half & ~memory_busy),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    ring_target <= memory_target;
+    ring_write <= write_q;
+    ring_addr <= memory_word;
+    ring_wdata <= {write_hold_q, data_q};
   end
 
   // read data taken beside each source, then selected at leisure
@@ -448,17 +513,36 @@ module dpd_registers #(
   end
 
   // half-word holding registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic write_hold_clk;
+  logic read_hold_clk;
+
+  clock_gate u_write_hold_gate (
+    .clk         (clk),
+    .enable      (~rst_n | ((state_q == DECODE) & is_memory & upper_half & write_q)),
+    .test_enable (scan_en),
+    .gated_clk   (write_hold_clk)
+  );
+
+  clock_gate u_read_hold_gate (
+    .clk         (clk),
+    .enable      (~rst_n | ((state_q == FORMAT) & ~ring_write & (ring_target >= TARGET_BINS))),
+    .test_enable (scan_en),
+    .gated_clk   (read_hold_clk)
+  );
+
+  always_ff @(posedge write_hold_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_hold_q <= 32'd0;
+    end else begin
+      write_hold_q <= data_q;
+    end
+  end
+
+  always_ff @(posedge read_hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
       read_hold_q <= 32'd0;
     end else begin
-      if ((state_q == DECODE) & is_memory & upper_half & write_q) begin
-        write_hold_q <= data_q;
-      end
-      if ((state_q == FORMAT) & ~ring_write & (ring_target >= TARGET_BINS)) begin
-        read_hold_q <= memory_word_read[63:32];
-      end
+      read_hold_q <= memory_word_read[63:32];
     end
   end
 
@@ -497,11 +581,18 @@ module dpd_registers #(
                          | ((state_q == COMMAND) & (abort_wait_q == 3'd0))
                          | (state_q == FORMAT);
 
-  always_ff @(posedge clk) begin
-    if (load_response) begin
-      response_status <= next_status;
-      response_data <= next_data;
-    end
+  logic response_clk;
+
+  clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (load_response),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    response_status <= next_status;
+    response_data <= next_data;
   end
 
   // transfer sequence

@@ -195,7 +195,6 @@ module dpd_sequencer
       phase_q <= PHASE_IDLE;
       pass_q <= 1'b0;
       count_q <= '0;
-      sample_q <= '0;
       initialize_q <= 1'b0;
     end else begin
       phase_q <= phase_next;
@@ -204,11 +203,23 @@ module dpd_sequencer
       if (phase_q == PHASE_IDLE && start_seen) begin
         initialize_q <= initialize_seen | factor_uninitialized;
       end
-      if (phase_q == PHASE_PROLOGUE && phase_next == PHASE_UPDATE) begin
-        sample_q <= 8'(FIRST_UPDATE);
-      end else if (phase_q == PHASE_UPDATE && last_cycle) begin
-        sample_q <= sample_q + 8'd1;
-      end
+    end
+  end
+
+  logic sample_clk;
+
+  clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (~stall_q & ((phase_q == PHASE_PROLOGUE & phase_next == PHASE_UPDATE) | (phase_q == PHASE_UPDATE & last_cycle))),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_q <= '0;
+    end else begin
+      sample_q <= phase_q == PHASE_PROLOGUE ? 8'(FIRST_UPDATE) : sample_q + 8'd1;
     end
   end
 
@@ -357,34 +368,83 @@ module dpd_sequencer
       end
     end
 
+    logic stream_start;
+    logic slot_clk;
+    logic position_clk;
+    logic address_clk;
+    logic row_clk;
+    logic [4:0] first_row;
+
+    assign stream_start = pass_running_next && count_next == 9'd0;
+
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (~stall_q & (stream_start | issue)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_q <= stream_start ? 8'd0 : slot_q + 8'd1;
+    end
+
+    // one gate for both streams, because an entry alone has only four flops
+    clock_gate u_position_gate (
+      .clk         (clk),
+      .enable      (~stall_q & (stream_start | (issue & column == 5'(WEIGHT_COLUMN)))),
+      .test_enable (scan_en),
+      .gated_clk   (position_clk)
+    );
+
+    always_ff @(posedge position_clk) begin
+      position_q[0] <= stream_start ? 4'd0 : stream ? position_q[0] : position_q[0] + 4'd1;
+      position_q[1] <= stream_start ? 4'd0 : stream ? position_q[1] + 4'd1 : position_q[1];
+    end
+
     always_ff @(posedge run_clk) begin
-      if (pass_running_next && count_next == 9'd0) begin
-        slot_q <= '0;
-        position_q[0] <= '0;
-        position_q[1] <= '0;
+      if (stream_start) begin
         column_q[0] <= ROWS_A[4:0] + 5'd1;
         column_q[1] <= ROWS_B[4:0] + 5'd1;
       end else if (issue) begin
-        slot_q <= slot_q + 8'd1;
         if (column == 5'(WEIGHT_COLUMN)) begin
-          position_q[stream] <= position_q[stream] + 4'd1;
           column_q[stream] <= next_row + 5'd1;
         end else begin
           column_q[stream] <= column + 5'd1;
         end
       end
-      // the first gain of each stream travels in a slot of its own before the stream starts
-      if (gain_issue) begin
-        slot_address[lane*8 +: 8] <= 8'(gain_stream);
-        slot_row[lane*5 +: 5] <= gain_stream ? ROWS_B[4:0] : ROWS_A[4:0];
-        slot_column[lane*5 +: 5] <= gain_stream ? ROWS_B[4:0] : ROWS_A[4:0];
-      end else if (issue) begin
-        slot_address[lane*8 +: 8] <= slot_q;
-        slot_row[lane*5 +: 5] <= row;
-        slot_column[lane*5 +: 5] <= column;
+    end
+
+    // the first gain of each stream travels in a slot of its own before the stream starts
+    clock_gate u_address_gate (
+      .clk         (clk),
+      .enable      (~stall_q & (gain_issue | issue | phase_next == PHASE_COEFFICIENTS)),
+      .test_enable (scan_en),
+      .gated_clk   (address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
+      slot_address[lane*8 +: 8] <= gain_issue ? 8'(gain_stream)
+                                 : issue ? slot_q
+                                 : WEIGHT_ADDRESS[count_next[4:0]*8 +: 8];
+    end
+
+    assign first_row = gain_stream ? ROWS_B[4:0] : ROWS_A[4:0];
+
+    clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (~stall_q & (gain_issue | issue)),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      slot_row[lane*5 +: 5] <= gain_issue ? first_row : row;
+      slot_column[lane*5 +: 5] <= gain_issue ? first_row : column;
+    end
+
+    always_ff @(posedge run_clk) begin
+      if (issue && !gain_issue) begin
         slot_gain_row[lane*5 +: 5] <= next_row;
-      end else if (phase_next == PHASE_COEFFICIENTS) begin
-        slot_address[lane*8 +: 8] <= WEIGHT_ADDRESS[count_next[4:0]*8 +: 8];
       end
     end
 
@@ -392,7 +452,7 @@ module dpd_sequencer
     logic [4:0] previous_row;
 
     always_ff @(posedge run_clk) begin
-      if (pass_running_next && count_next == 9'd0) begin
+      if (stream_start) begin
         previous_row <= NO_ROW;
       end else if (issue) begin
         previous_row <= row;
@@ -433,33 +493,73 @@ module dpd_sequencer
     for (int d = 1; d < 4; d++) begin
       weight_slot[d] <= weight_slot[d-1];
     end
-    if (weight_pending[3]) begin
-      weight_index <= weight_slot[3];
-      weight_re <= weight_word[39:20];
-      weight_im <= weight_word[19:0];
-    end
+  end
+
+  logic weight_clk;
+
+  clock_gate u_weight_gate (
+    .clk         (clk),
+    .enable      (~stall_q & weight_pending[3]),
+    .test_enable (scan_en),
+    .gated_clk   (weight_clk)
+  );
+
+  always_ff @(posedge weight_clk) begin
+    weight_index <= weight_slot[3];
+    weight_re <= weight_word[39:20];
+    weight_im <= weight_word[19:0];
   end
 
   // longest update of the block
   logic [15:0] length_q;
   logic [15:0] longest_q;
 
-  always_ff @(posedge run_clk or negedge rst_n) begin
+  logic length_clk;
+  logic longest_clk;
+  logic cycles_clk;
+
+  clock_gate u_length_gate (
+    .clk         (clk),
+    .enable      (~stall_q & (update_start | length_q != 16'hFFFF)),
+    .test_enable (scan_en),
+    .gated_clk   (length_clk)
+  );
+
+  always_ff @(posedge length_clk or negedge rst_n) begin
     if (!rst_n) begin
       length_q <= '0;
+    end else begin
+      length_q <= update_start ? 16'd1 : length_q + 16'd1;
+    end
+  end
+
+  clock_gate u_longest_gate (
+    .clk         (clk),
+    .enable      (~stall_q & update_start & (sample_q == 8'(FIRST_UPDATE) | length_q > longest_q)),
+    .test_enable (scan_en),
+    .gated_clk   (longest_clk)
+  );
+
+  always_ff @(posedge longest_clk or negedge rst_n) begin
+    if (!rst_n) begin
       longest_q <= '0;
+    end else begin
+      longest_q <= sample_q == 8'(FIRST_UPDATE) ? 16'd0 : length_q;
+    end
+  end
+
+  clock_gate u_cycles_gate (
+    .clk         (clk),
+    .enable      (~stall_q & phase_q == PHASE_COEFFICIENTS & count_q == 9'd0),
+    .test_enable (scan_en),
+    .gated_clk   (cycles_clk)
+  );
+
+  always_ff @(posedge cycles_clk or negedge rst_n) begin
+    if (!rst_n) begin
       update_cycles <= '0;
     end else begin
-      if (update_start) begin
-        length_q <= 16'd1;
-        if (sample_q != 8'(FIRST_UPDATE) && length_q > longest_q) longest_q <= length_q;
-        if (sample_q == 8'(FIRST_UPDATE)) longest_q <= '0;
-      end else if (length_q != 16'hFFFF) begin
-        length_q <= length_q + 16'd1;
-      end
-      if (phase_q == PHASE_COEFFICIENTS && count_q == 9'd0) begin
-        update_cycles <= length_q > longest_q ? length_q : longest_q;
-      end
+      update_cycles <= length_q > longest_q ? length_q : longest_q;
     end
   end
 
