@@ -303,6 +303,16 @@ stage-power: $(CTS_DEF)
 		--liberty $(POWER_LIBERTY) --out $(BUILD)/4_cts_power.txt
 	@head -14 $(BUILD)/4_cts_power.txt
 
+# registers that the workload clocks in most cycles while their output holds, by word
+.PHONY: held-registers held-registers-selftest
+
+held-registers: $(FINAL_DEF)
+	python3 scripts/held_registers.py --activity $(ACTIVITY) --instances $(SIGNOFF_BUILD)/power/instances.tsv \
+		--out $(BUILD)/held_registers.txt
+
+held-registers-selftest:
+	python3 scripts/held_registers.py --selftest
+
 power-breakdown-selftest:
 	python3 scripts/power_breakdown.py --selftest --liberty $(POWER_LIBERTY)
 
@@ -313,7 +323,7 @@ OWN_CHECKS = check-floorplan check-floorplan-selftest check-clock-tree check-clo
 	sim4 sim4-netlist sim4-netlist-selftest scan-sim scan-sim-selftest equiv equiv-selftest \
 	check-density check-density-selftest unit unit-selftest \
 	check-lanes check-lanes-selftest check-spans check-spans-selftest check-drop-in check-drop-in-selftest \
-	power-breakdown power-breakdown-selftest
+	power-breakdown power-breakdown-selftest held-registers held-registers-selftest
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 signoff: gds views
