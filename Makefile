@@ -155,7 +155,7 @@ runs/layout.png: $(FINAL_DEF) scripts/layout_picture.py
 # clock trees and timing repair
 cts: $(CTS_DEF)
 
-$(BUILD)/4_cts.sha256: $(PLACE_DEF) flow/setup.tcl flow/cts.tcl flow/clock_gate_split.tcl constraints/func.sdc tools/flow.mk FORCE
+$(BUILD)/4_cts.sha256: $(PLACE_DEF) flow/setup.tcl flow/cts.tcl flow/clock_gate_split.tcl flow/clock_gate_roots.tcl constraints/func.sdc tools/flow.mk FORCE
 	$(call stamp,$(PNR))
 
 $(CTS_DEF): $(BUILD)/4_cts.sha256

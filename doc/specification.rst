@@ -589,6 +589,11 @@ rows. The reasons for each place are these.
   so the reference and coefficient port registers stay in the band at the
   west pins, and the clock tree reaches the lane registers from buffers
   outside the tiles.
+* The timing-driven placement is also routability-driven. Without the
+  enable multiplexers of the gated words (release 2.1), the boundary cell's
+  input registers moved into the band between the tiles and the first
+  global route found 886 gcell edges over capacity, most of them along the
+  tiles' inner edges.
 * The inner-product accumulators are part of their lane's tile. Only the
   60-bit column sum that the boundary cell reads leaves the lane, and the
   lane input registers take the 48-bit rotation parameters and the 32-bit
@@ -652,6 +657,11 @@ registers late. Before the tree is built, every clock gate of 9 to 64
 registers is therefore copied once for each group of at most eight nearby
 registers, and each copy takes the gate's enable, test enable and clock.
 Gates of more registers (the units' pipeline gates) keep their own trees.
+The tree builder puts a root buffer behind every gate and copy, and
+legalizes it wherever there is room, which for a gate inside a lane's tile
+can be hundreds of microns away. From release 2.1, a gate or copy of at
+most eight registers whose tree is that single buffer drives its registers
+directly, and the buffer is removed.
 
 Each SRAM must be clocked before the registers that capture its read data
 and within the skew limit of the other registers. On the global routes, an

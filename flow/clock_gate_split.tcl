@@ -19,7 +19,7 @@ proc split_groups {sinks size} {
 set copies 0
 set split 0
 foreach gate [$block getInsts] {
-    if {[[$gate getMaster] getName] ne $clock_gate_cell} {
+    if {[[$gate getMaster] getName] ne $clock_gate_cell || ![regexp $gate_copy_pattern [$gate getName]]} {
         continue
     }
     set gated_net [[$gate findITerm GCLK] getNet]

@@ -14,7 +14,7 @@ global_placement -density $place_density
 source flow/scan_stitch.tcl
 
 # placement with the chains
-global_placement -density $place_density -timing_driven -skip_initial_place
+global_placement -density $place_density -timing_driven -skip_initial_place {*}$place_options
 estimate_parasitics -placement
 buffer_ports
 repair_design

@@ -88,17 +88,21 @@ set ring_chains 1
 
 # placement
 set place_density 0.62
+set place_options -routability_driven
 
 # clock tree
 set trunk_cell sg13g2_buf_16
 set trunk_spacing 400.0
 set clock_skew_bound 0.3
 set clock_cluster_size 8
+set clock_tree_options {}
 
 # clock gates with a few dozen registers get a copy for each group of eight
 set clock_gate_cell sg13g2_slgcp_1
 set gate_group_size 8
 set gate_split_limit 64
+set gate_copy_pattern {.}
+set gate_direct_drive 1
 
 # each SRAM clocked at least 50 ps before its read registers and within 0.55 ns of the latest register
 set sram_clock_lead 0.05
