@@ -659,9 +659,12 @@ registers, and each copy takes the gate's enable, test enable and clock.
 Gates of more registers (the units' pipeline gates) keep their own trees.
 The tree builder puts a root buffer behind every gate and copy, and
 legalizes it wherever there is room, which for a gate inside a lane's tile
-can be hundreds of microns away. From release 2.1, a gate or copy of at
-most eight registers whose tree is that single buffer drives its registers
-directly, and the buffer is removed.
+was up to 450 um away, outside the tile. From release 2.1, the single root
+buffer of a gate or copy of at most eight registers is moved to the centre
+of its registers and joins its gate's placement group, so that it is
+legalized beside them. Driving the registers from the gate itself, without
+the buffer, gave clock slews up to 0.54 ns at the slow corner, far over
+sign-off's clock slew limit.
 
 Each SRAM must be clocked before the registers that capture its read data
 and within the skew limit of the other registers. On the global routes, an

@@ -1,7 +1,7 @@
 # The tree builder puts a root buffer behind every clock gate, even one of a few registers, and
-# legalizes it wherever there is room: outside a lane's tile one stood 450 um from its gate and
-# registers. A gate of at most eight registers whose tree is that one buffer drives its registers
-# directly instead.
+# legalizes it wherever there is room: a lane's tile keeps out cells of no group, so one such buffer
+# stood 450 um from its gate and registers. A gate's single root buffer of at most eight registers
+# is moved to the centre of its registers and joins its gate's placement group.
 set block [ord::get_db_block]
 
 proc input_loads {net} {
@@ -21,16 +21,15 @@ foreach inst [$block getInsts] {
     }
 }
 
-set direct 0
+set moved 0
+set grouped 0
 foreach gate $gates {
-    set gated_net [[$gate findITerm GCLK] getNet]
-    set loads [input_loads $gated_net]
+    set loads [input_loads [[$gate findITerm GCLK] getNet]]
     if {[llength $loads] != 1 || ![string match clkbuf_* [[[lindex $loads 0] getInst] getName]]} {
         continue
     }
     set buffer [[lindex $loads 0] getInst]
-    set buffered_net [[$buffer findITerm X] getNet]
-    set sinks [input_loads $buffered_net]
+    set sinks [input_loads [[$buffer findITerm X] getNet]]
     if {[llength $sinks] > $gate_group_size} {
         continue
     }
@@ -43,13 +42,20 @@ foreach gate $gates {
     if {!$registers} {
         continue
     }
+    set xs {}
+    set ys {}
     foreach iterm $sinks {
-        $iterm disconnect
-        $iterm connect $gated_net
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
     }
-    [lindex $loads 0] disconnect
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $buffered_net
-    incr direct
+    $buffer setLocation [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2)}] \
+        [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2)}]
+    incr moved
+    set group [$gate getGroup]
+    if {$group ne "NULL" && [$buffer getGroup] eq "NULL"} {
+        $group addInst $buffer
+        incr grouped
+    }
 }
-puts "clock gates: $direct gates of at most $gate_group_size registers drive them without a root buffer"
+puts "clock gates: $moved root buffers of at most $gate_group_size registers moved to their registers, $grouped of them into their gate's group"

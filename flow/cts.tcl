@@ -89,7 +89,7 @@ puts [format "trunk: %d %s from (%.0f, %.0f) to the centre of %d sinks at (%.0f,
 
 # trees of core_clk below the tap and of ring_clk, SRAMs on the register tree
 clock_tree_synthesis -max_skew $clock_skew_bound -sink_clustering_size $clock_cluster_size {*}$clock_tree_options
-if {$gate_direct_drive} {
+if {$gate_root_moves} {
     source flow/clock_gate_roots.tcl
 }
 set_propagated_clock [all_clocks]

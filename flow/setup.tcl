@@ -102,7 +102,7 @@ set clock_gate_cell sg13g2_slgcp_1
 set gate_group_size 8
 set gate_split_limit 64
 set gate_copy_pattern {.}
-set gate_direct_drive 1
+set gate_root_moves 1
 
 # each SRAM clocked at least 50 ps before its read registers and within 0.55 ns of the latest register
 set sram_clock_lead 0.05
