@@ -49,6 +49,17 @@ run commit   stage reached     cells     WNS ns   TNS ns   hold ns  overflow  DR
 36  84525ef  routed            87,001    +0.163   0        +0.042   92        n/a   n/a             release_2_1_trials.rst
 37  84525ef  routed            87,001    +0.105   0        +0.068   10        n/a   n/a             release_2_1_trials.rst
 38  84525ef  routed            87,001    +0.072   0        -0.248   8         n/a   n/a             release_2_1_trials.rst
+39  e2756d2  function          81,684    n/a      n/a      n/a      n/a       n/a   n/a             release_2_1_trials.rst
+40  e2756d2  routed            81,684    +0.087   0        +0.069   1,493     n/a   n/a             release_2_1_trials.rst
+41  4ac8bd9  routed            81,684    +0.083   0        -0.642   1,267     n/a   n/a             release_2_1_trials.rst
+42  4ac8bd9  routed            81,684    +0.064   0        +0.067   1,005     n/a   n/a             release_2_1_trials.rst
+43  4ac8bd9  routed            81,684    +0.064   0        +0.067   1,005     n/a   n/a             release_2_1_trials.rst
+44  4ac8bd9  routed, partial   81,684    +0.501   0        +0.071   508       n/a   n/a             release_2_1_trials.rst
+45  4ac8bd9  routed            81,684    +0.467   0        +0.048   1,228     n/a   n/a             release_2_1_trials.rst
+46  4ac8bd9  routed            81,684    +0.238   0        -0.331   474       n/a   n/a             release_2_1_trials.rst
+47  4ac8bd9  routed            81,684    +0.192   0        +0.048   424       n/a   n/a             release_2_1_trials.rst
+48  (01:45)  routed            81,684    +0.110   0        -0.248   485       n/a   n/a             release_2_1_trials.rst
+49  5e9eba9  routed, partial   81,684    +0.194   0        +0.069   500       n/a   n/a             release_2_1_trials.rst
 === ======== ================= ========= ======== ======== ======== ========= ===== =============== =========================
 
 Run 1 was made on the RTL as it stood before its first commit, so its
@@ -96,6 +107,15 @@ of its scripts (``release_2_1_trials.rst``). Their slack is the flow's on
 its extracted wires for routed runs and at the clock-tree stage for the
 others, and their overflow is the number of gcell edges over their
 adjusted capacity where detailed routing starts. No release 2.1 was cut.
+
+Runs 39 to 49 are release 2.1's attempt that gates the held registers in
+the RTL (``release_2_1_trials.rst``). Run 39 is the function run of the
+gated RTL (the top-level testbench and sign-off's lock, design, coverage
+and mutants checks). Runs 40 to 49 are layouts of it, with their slack
+and overflow measured as for runs 26 to 38 and their power by the sign-off
+command's power check. Runs 41 to 47 set their values in copies of the
+scripts of commit 4ac8bd9, which holds each setting, and run 48 ran a
+script of the working tree (UTC time given) whose fault run 49 mended.
 
 ``signoff.csv`` holds the main figures of run 25 under ``dpd_adapt`` and
 those of release 1.1 from run 13 under ``dpd_adapt_eco1``, each written by

@@ -7,9 +7,11 @@ share*) puts 4.42 mW of that in the clock network: the copies of the clock
 gates of 9 to 64 registers, which turned the boundary cell's 55 table gates
 into 368 and each lane's 36 accumulator gates into 144, and the longer
 trees of the lanes' pipeline registers. Runs 26 to 38 tried three lines of
-attack on the release 2.0 floorplan and RTL. None met the power goal
-together with the clock limits, so release 2.1 was not cut, and release 1.1
-stays the signed-off release.
+attack on the release 2.0 floorplan and RTL, and none met the power goal
+together with the clock limits. Runs 39 to 49 then gated the registers that
+hold their value in most cycles, in the RTL, and met it with 9 mW to spare
+(section *Gating the held registers*). Release 2.1 is cut from that layout
+(record *Release 2.1*).
 
 How the trials were judged
 --------------------------
@@ -176,3 +178,104 @@ the power figures are the project's stage script on the flow's own
 extraction. The flow of main is release 2.0's again, with the inverter fix
 of the clock rounds and of the own clock check, which changes nothing on
 run 25's layout.
+
+Gating the held registers (runs 39 to 49)
+-----------------------------------------
+
+The third attempt changes the RTL. The power breakdown of run 25, with
+``scripts/held_registers.py`` (``make held-registers``) on sign-off's pin
+activity and instance power, finds 2,346 registers that the workload clocks
+in more than half of the cycles while their output changes in less than 2%
+of them, with 12.60 mW of internal power. They sit on their unit's run
+clock, which is gated only by ``~stall_q``, and hold through an enable
+multiplexer. The specification (Clocks and resets, Clock gating of held
+registers, commit dab86ed) was written before the first run: a word with a
+load condition of its own is clocked through a ``clock_gate`` whose enable
+is that condition with the unit's run condition, and synthesis may give up
+to 87,200 cells for it. Design review row G-1 gives its tests.
+
+The RTL of commit e2756d2 puts 2,559 registers behind 73 new gates in
+the boundary cell, binning, capture, basis generator, sequencer, register
+block and lanes. Words without a load condition of their own (the capture
+port registers, ``product``, ``stage_address``) and groups of fewer than
+eight registers stay on their unit's clock. The gates of four register
+block words with a reset also open while the reset is low, so that a reset
+held from power-up still clears them in simulation, where a closed gate
+gives no edge. Run 39 is the function run of that commit: all 12 runs of
+the top-level testbench bit-exact (``bench_update_cycles=198``), the unit
+testbenches, and sign-off's lock, design, coverage (99.16% of lines,
+98.20% of branches) and mutants checks (93.3% of all mutants and 90.0% of
+control mutants caught) passing. Synthesis gives 81,684 cells by its own
+count (87,001 for release 2.0), since the enable multiplexers go. On the
+first layout the held registers fall to 405 with 2.24 mW.
+
+Runs 40 to 49 laid the gated RTL out. Each is judged as above, and also by
+the sign-off command's power check (``--only power``, about four minutes)
+on its final layout, which reproduces run 25's 95.754 mW on run 25's
+layout. The stage script's activity is now that of run 40's sign-off power
+check, since run 25's would clock every gated register in every cycle.
+Setup and hold are the flow's on its extraction.
+
+==== ============================================ ============== ======== =============== ============= ========= ======= =========
+run  trial                                        power (stage)  sign-off setup / hold    insertion /   overflow  lanes   span
+                                                                 power    (final)         skew
+==== ============================================ ============== ======== =============== ============= ========= ======= =========
+40   gated RTL, flow of release 2.0               n/a            82.42    +0.087 / +0.069 2.689 / 0.825 1,493     761     814 / 642
+41   copies for the accumulators and tables only  82.38 / 81.31  81.02    +0.083 / -0.642 2.720 / 0.802 1,267     757     814 / 642
+42   small gates drive their registers directly   83.61 / 82.14  81.97    +0.064 / +0.067 2.407 / 0.589 1,005     759     814 / 642
+43   as run 42, levels balanced                   83.61 / 82.14  81.97    +0.064 / +0.067 2.407 / 0.589 1,005     759     814 / 642
+44   as run 42, routability-driven placement      84.62 / 83.00  82.62    +0.501 / +0.071 2.364 / 0.521 508       768     894 / 653
+45   as run 42, placement density 0.56            84.84 / 83.56  83.08    +0.467 / +0.048 2.496 / 0.553 1,228     764     867 / 685
+46   as run 44, cells padded by one site          87.00 / 84.84  83.53    +0.238 / -0.331 2.921 / 1.018 474       764     894 / 695
+47   as run 44, stronger cell inflation           83.58 / 81.82  81.53    +0.192 / +0.048 2.343 / 0.589 424       768     887 / 658
+48   root buffers moved (faulty selection)        n/a            n/a      +0.110 / -0.248 2.824 / 0.860 485       n/a     n/a
+49   root buffers moved to their registers        n/a            82.90    +0.194 / +0.069 2.404 / 0.556 500       768     894 / 653
+==== ============================================ ============== ======== =============== ============= ========= ======= =========
+
+Run 40 took release 2.0's flow unchanged and came in at 82.42 mW, 13.3 mW
+below run 25, but missed the clock limits. The tree builder put a root
+buffer behind every new gate and copy and legalized it wherever there was
+room. Lane 1's ``u_data_gate`` stood at (540, 234) beside its six
+registers, and its buffer at (589, 684), outside the tile that keeps out
+every cell of no group, so those registers came at 2.689 ns. The
+sequencer's ``slot_column`` gates hung three leaf levels deep. Hold repair
+doubled to 980 buffers, and the first global route overflowed along the
+tiles' inner edges. Copying only the accumulator and table gates (run 41)
+made it worse.
+
+Run 42 removed the single root buffer of every gate or copy of at most
+eight registers and let the gate drive them. The own clock check passed
+(2.407 / 0.589 ns), and balancing the tree's levels (run 43) changed
+nothing. It failed sign-off's clock slew limit, though: run 44's partial
+sign-off run found 3,470 clock pins over 0.150 ns at the typical corner,
+up to 0.354 ns. The kit's only clock gate is a size 1, and a group of eight
+registers spans 25 to 450 um, so even the closest groups read 0.15 to
+0.22 ns at the slow corner on the flow's extraction.
+
+The overflow followed the placement, not the tree. Without the enable
+multiplexers, 120 of the boundary cell's ``inner_sum_q`` registers moved
+west into the band between the tiles, and the global route's hot spots lay
+on the tiles' inner edges, where Metal2 carries the lanes' read
+multiplexers (``a22oi`` cells) down to their outputs. Routability-driven
+placement (run 44) halved the overflow and added 0.44 ns of setup slack. A
+lower density (run 45), padding (run 46) and stronger inflation (run 47)
+did no better on the sum of overflow, skew and slack.
+
+Run 48 moved root buffers to their registers instead of removing them,
+but the script's selection also took the root buffers of trees whose loads
+were further buffers, and the lanes' pipeline registers came up to 0.4 ns
+late. Run 49 takes only buffers whose loads are all registers, moves each to
+the centre of its registers, and puts it in its gate's placement group, so
+that inside a lane's tile it is legalized beside them. It passed the own
+clock check (2.404 / 0.556 ns), and the sign-off command's slack, clocks
+and electrical checks (``--only``, setup +0.064 ns, hold +0.044 ns, clock
+skew figure 0.450 ns, clock slew 0.123 ns) and power check (82.90 mW).
+Run 49 is the flow of commit 5e9eba9, and ``make`` at eight threads gave
+the identical layout. Release 2.1 is built from it.
+
+Two targets stay unmet. The span of the accumulator and table gates is
+894 and 653 um against 150 um, since only the arrays met it. Global routing
+still has 500 gcell edges over capacity where detailed routing starts,
+which detailed routing cleared. Both are listed in ``signoff/pending``.
+Not run on runs 40 to 48: the whole sign-off, and on run 49 every check
+but slack, clocks, electrical and power.
