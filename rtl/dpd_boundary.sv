@@ -258,10 +258,17 @@ module dpd_boundary
       .gated_clk   (negated_clk)
     );
 
+    // each entry is a register of its own, since entries on separate clocks make no memory
+    logic signed [24:0] negated_re_word;
+    logic signed [24:0] negated_im_word;
+
     always_ff @(posedge negated_clk) begin
-      negated_re[slot] <= is_error ? 25'(g_re) : -25'(g_re);
-      negated_im[slot] <= is_error ? 25'(g_im) : -25'(g_im);
+      negated_re_word <= is_error ? 25'(g_re) : -25'(g_re);
+      negated_im_word <= is_error ? 25'(g_im) : -25'(g_im);
     end
+
+    assign negated_re[slot] = negated_re_word;
+    assign negated_im[slot] = negated_im_word;
   end
 
   // every multiplier takes its operands from registers loaded the cycle before
@@ -475,11 +482,19 @@ module dpd_boundary
       .gated_clk   (history_clk)
     );
 
+    logic [19:0] mantissa_word;
+    logic [5:0] exponent_word;
+    logic [31:0] alpha_word;
+
     always_ff @(posedge history_clk) begin
-      mantissa_history[slot] <= normalized[31:12];
-      exponent_history[slot] <= 6'(6'sd11 - $signed({1'b0, leading_zeros}));
-      alpha_history[slot] <= alpha_q;
+      mantissa_word <= normalized[31:12];
+      exponent_word <= 6'(6'sd11 - $signed({1'b0, leading_zeros}));
+      alpha_word <= alpha_q;
     end
+
+    assign mantissa_history[slot] = mantissa_word;
+    assign exponent_history[slot] = exponent_word;
+    assign alpha_history[slot] = alpha_word;
   end
 
   logic seed_clk;
@@ -748,10 +763,16 @@ module dpd_boundary
       .gated_clk   (slot_clk)
     );
 
+    logic [4:0] column_word;
+    logic [4:0] gain_row_word;
+
     always_ff @(posedge slot_clk) begin
-      column_q[lane] <= column;
-      gain_row_q[lane] <= slot_gain_row[lane*5 +: 5];
+      column_word <= column;
+      gain_row_word <= slot_gain_row[lane*5 +: 5];
     end
+
+    assign column_q[lane] = column_word;
+    assign gain_row_q[lane] = gain_row_word;
 
     clock_gate u_source_gate (
       .clk         (clk),
@@ -760,15 +781,19 @@ module dpd_boundary
       .gated_clk   (source_clk)
     );
 
+    logic [47:0] source_word;
+
     always_ff @(posedge source_clk) begin
       if (params_zero) begin
-        source_param[lane] <= '0;
+        source_word <= '0;
       end else if (slot_valid[lane]) begin
-        source_param[lane] <= first_value;
+        source_word <= first_value;
       end else begin
-        source_param[lane] <= second_value;
+        source_word <= second_value;
       end
     end
+
+    assign source_param[lane] = source_word;
 
     always_ff @(posedge run_clk) begin
       repeat_param[lane] <= source_param[lane];
