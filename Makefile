@@ -90,7 +90,7 @@ check-floorplan: $(PLACE_DEF)
 
 # each case edits the placed design into a wrong one, which the check must refuse with the case's reason
 check-floorplan-selftest: $(PLACE_DEF)
-	@for case in tests/cases/floorplan/*.tcl; do \
+	@for case in tests/cases/floorplan/*.tcl tests/floorplan/*.tcl; do \
 		name=$$(basename $$case .tcl); \
 		PLACE_DEF=$(PLACE_DEF) CASE_DEF=$(BUILD)/selftest_$$name.def $(OPENROAD) -log $(BUILD)/selftest_$$name.edit.log $$case > /dev/null || exit 1; \
 		if CHECK_DEF=$(BUILD)/selftest_$$name.def $(OPENROAD) -log $(BUILD)/selftest_$$name.log scripts/check_floorplan.tcl > /dev/null; then \

@@ -548,7 +548,10 @@ frozen RTL covers 1,461,258 um2 of standard cells and 291,166 um2 of SRAM,
 and a starting utilization of 53% at an aspect ratio of 1.5:1, with the wide
 side east-west, gives a core of 2,225.28 x 1,485.54 um. The die adds 10.08 um
 east and west and 11.34 um north and south for the pins and the ends of the
-grid, so it is 2,245.44 x 1,508.22 um (3,386,618 um2).
+grid, so it is 2,245.44 x 1,508.22 um (3,386,618 um2). The floorplan check
+holds the die to this outline and the scan netlist to at most 53% of the
+core; release 2.1's netlist, without the enable multiplexers of its gated
+words, fills 51.75%.
 
 The floorplan follows the data flow. The reference stream enters at the
 west edge and the observation stream at the east edge. Binning reads both
@@ -646,7 +649,10 @@ every 400 um at most, carry the clock from the pin south through the free
 column and then straight to the centre of the register and SRAM clock
 pins, which the lane tiles draw west. The tree is built from the trunk's
 last net with a skew bound of 0.3 ns and clusters of eight, which the
-library's fanout limit of 8 requires. The limits are 2.7 ns of insertion
+library's fanout limit of 8 requires. From release 2.1 its buffers are
+``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` only: a leaf
+``sg13g2_buf_2`` with five loads had a slew of 0.42 ns and made the clock
+gate copy behind it 0.3 ns late. The limits are 2.7 ns of insertion
 delay and 0.6 ns of skew at the slow corner.
 
 The accumulator columns of a lane are connected bit by bit across columns,

@@ -38,9 +38,15 @@ while {[gets $floorplan line] >= 0} {
     }
 }
 close $floorplan
+# the outline was sized for the frozen RTL at 53% and is kept since, so a later netlist may fill it less
 set utilization [expr {$area / ($core_width * $core_height)}]
-if {abs($utilization - 0.53) > 0.005} {
-    fail [format "utilization of the scan netlist is %.2f%%, not 53%%" [expr {100 * $utilization}]]
+if {$utilization > 0.535} {
+    fail [format "utilization of the scan netlist is %.2f%%, over 53%%" [expr {100 * $utilization}]]
+}
+set die_width [expr {[microns [$die xMax]] - [microns [$die xMin]]}]
+set die_height [expr {[microns [$die yMax]] - [microns [$die yMin]]}]
+if {abs($die_width - 2245.44) > 0.01 || abs($die_height - 1508.22) > 0.01} {
+    fail [format "die is %.2f x %.2f um, not the frozen outline of 2245.44 x 1508.22 um" $die_width $die_height]
 }
 
 # outline
