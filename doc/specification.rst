@@ -592,6 +592,10 @@ rows. The reasons for each place are these.
   so the reference and coefficient port registers stay in the band at the
   west pins, and the clock tree reaches the lane registers from buffers
   outside the tiles.
+* Timing is repaired on the global routes with a setup margin of 0.3 ns.
+  The flow's single set of wire values read a register block path 0.44 ns
+  faster than sign-off's maximum RC at the slow corner, where weak cells
+  drive long nets of the read multiplexer.
 * The timing-driven placement is also routability-driven. Without the
   enable multiplexers of the gated words (release 2.1), the boundary cell's
   input registers moved into the band between the tiles and the first

@@ -27,7 +27,7 @@ set clock_later 1
 source flow/sram_clock.tcl
 keep_port_buffers
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 

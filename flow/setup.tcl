@@ -95,7 +95,7 @@ set trunk_cell sg13g2_buf_16
 set trunk_spacing 400.0
 set clock_skew_bound 0.3
 set clock_cluster_size 8
-set clock_tree_options {}
+set clock_tree_options {-buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}}
 
 # clock gates with a few dozen registers get a copy for each group of eight
 set clock_gate_cell sg13g2_slgcp_1
@@ -116,6 +116,7 @@ set sram_clock_buffer_delay 0.14
 set max_clock_fanout 8
 set clock_rounds 2
 set hold_margin 0.1
+set setup_margin 0.3
 
 # routing
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
