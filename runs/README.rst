@@ -60,6 +60,12 @@ run commit   stage reached     cells     WNS ns   TNS ns   hold ns  overflow  DR
 47  4ac8bd9  routed            81,684    +0.192   0        +0.048   424       n/a   n/a             release_2_1_trials.rst
 48  (01:45)  routed            81,684    +0.110   0        -0.248   485       n/a   n/a             release_2_1_trials.rst
 49  5e9eba9  routed, partial   81,684    +0.194   0        +0.069   500       n/a   n/a             release_2_1_trials.rst
+50  f312517  sign-off, fail    81,679    +0.064   0        +0.044   500       0     1,564,900       release_2_1_trials.rst
+51  201e8e4  function          n/a       n/a      n/a      n/a      n/a       n/a   n/a             release_2_1_trials.rst
+52  201e8e4  routed            81,684    +0.320   0        +0.076   372       n/a   n/a             release_2_1_trials.rst
+53  94c531c  routed, partial   81,684    +0.335   0        +0.065   328       n/a   n/a             release_2_1_trials.rst
+54  (02:20)  routed            81,684    +0.335   0        +0.065   328       n/a   n/a             release_2_1_trials.rst
+55  569df89  routed, partial   81,684    +0.579   0        +0.068   313       n/a   n/a             release_2_1_trials.rst
 === ======== ================= ========= ======== ======== ======== ========= ===== =============== =========================
 
 Run 1 was made on the RTL as it stood before its first commit, so its
@@ -116,6 +122,12 @@ and overflow measured as for runs 26 to 38 and their power by the sign-off
 command's power check. Runs 41 to 47 set their values in copies of the
 scripts of commit 4ac8bd9, which holds each setting, and run 48 ran a
 script of the working tree (UTC time given) whose fault run 49 mended.
+Run 50 is the first release run of release 2.1, which failed sign-off's
+RTL check, and its slack is sign-off's; run 51 is the function run of the
+mended RTL, and runs 52 to 55 its layouts (runs 53 and 55 also with
+sign-off's slack, clocks, electrical and power checks; run 54's setting
+was committed with run 55's). Run 56 is release 2.1's release run
+(``release_2_1.rst``).
 
 ``signoff.csv`` holds the main figures of run 25 under ``dpd_adapt`` and
 those of release 1.1 from run 13 under ``dpd_adapt_eco1``, each written by

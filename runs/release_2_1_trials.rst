@@ -10,8 +10,8 @@ trees of the lanes' pipeline registers. Runs 26 to 38 tried three lines of
 attack on the release 2.0 floorplan and RTL, and none met the power goal
 together with the clock limits. Runs 39 to 49 then gated the registers that
 hold their value in most cycles, in the RTL, and met it with 9 mW to spare
-(section *Gating the held registers*). Release 2.1 is cut from that layout
-(record *Release 2.1*).
+(section *Gating the held registers*). Release 2.1 is built from the
+layout of run 55 (record *Release 2.1*).
 
 How the trials were judged
 --------------------------
@@ -271,11 +271,62 @@ clock check (2.404 / 0.556 ns), and the sign-off command's slack, clocks
 and electrical checks (``--only``, setup +0.064 ns, hold +0.044 ns, clock
 skew figure 0.450 ns, clock slew 0.123 ns) and power check (82.90 mW).
 Run 49 is the flow of commit 5e9eba9, and ``make`` at eight threads gave
-the identical layout. Release 2.1 is built from it.
+the identical layout.
 
-Two targets stay unmet. The span of the accumulator and table gates is
-894 and 653 um against 150 um, since only the arrays met it. Global routing
-still has 500 gcell edges over capacity where detailed routing starts,
-which detailed routing cleared. Both are listed in ``signoff/pending``.
 Not run on runs 40 to 48: the whole sign-off, and on run 49 every check
 but slack, clocks, electrical and power.
+
+The first release run and what it found (runs 50 to 55)
+-------------------------------------------------------
+
+Run 50, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+commit f312517 (run 49's layout), ended SIGNOFF FAIL: 29 checks passed,
+DRC and LVS among them, with 82.90 mW on the workload, but the RTL check
+stopped with an error. Its reading of the RTL kept cells of kind
+``$mem_v2`` that no flop mapping takes: the boundary cell's history, issue
+and source arrays, which the gating had made arrays written entry by entry
+on four or two clocks of their own. Of the own checks, the floorplan check
+failed too (the scan netlist fills 51.75% of the core, not 53%) and the
+span check failed as listed; the others passed.
+
+Commit 201e8e4 makes each such entry a register inside its generate block,
+with the array a net. Its function run (run 51) passed the lock, design,
+bench, coverage, mutants (29 of 30, 19 of 20) and RTL checks. Commit
+94c531c holds the floorplan check to the frozen outline (the die of
+release 1.0's freeze and at most 53% utilization), since the outline was
+sized from the frozen RTL and kept since, and adds a case that grows the
+die, which the self-test sees refused. The utilization bound itself was not
+shown failing on a bad input.
+
+==== ============================================ ============== ======== =============== ============= ========= ======= =========
+run  trial                                        power (stage)  sign-off setup / hold    insertion /   overflow  lanes   span
+                                                                 power    (final)         skew
+==== ============================================ ============== ======== =============== ============= ========= ======= =========
+52   registers of their own, flow of run 49       n/a            n/a      +0.320 / +0.076 2.514 / 0.645 372       n/a     n/a
+53   as run 52, tree of buffers of size 4 to 16   83.81 / 82.08  81.22    +0.335 / +0.065 2.360 / 0.489 328       768     776 / 1,000
+54   as run 53, setup margin 0.2 ns               as run 53      n/a      as run 53       as run 53     328       768     776 / 1,000
+55   as run 53, setup margin 0.3 ns               83.81 / 82.54  81.77    +0.579 / +0.068 2.337 / 0.473 313       768     776 / 1,000
+==== ============================================ ============== ======== =============== ============= ========= ======= =========
+
+The renamed registers moved the layout (run 52), and the own clock check
+failed at 0.645 ns: a gate copy of the register block's bank words hung
+behind a leaf ``sg13g2_buf_2`` that drove five loads at 0.42 ns of slew,
+0.3 ns later than the median. With the tree's buffers limited to sizes 4,
+8 and 16 (run 53) the skew fell to 0.489 ns, and the overflow to 328 edges.
+Sign-off's partial run then failed setup at -0.100 ns on a register block
+path (``ring_target`` to ``response_data``) that the flow read at
++0.335 ns: an ``sg13g2_a22oi_1`` and an ``sg13g2_buf_1`` of the read
+multiplexer drove 83 and 184 fF with over 1 ns of slew, which sign-off's
+maximum RC at the slow corner makes 0.44 ns slower than the flow's single
+set of wire values. A setup margin of 0.2 ns on the global routes left
+every path as it was (run 54). A margin of 0.3 ns (run 55) repaired it:
+sign-off's slack, clocks and electrical checks passed with setup
++0.417 ns, hold +0.044 ns, a clock skew figure of 0.463 ns and a clock
+slew of 0.109 ns, and its power check gave 81.77 mW. Run 55 is the flow of
+commit 569df89, and ``make`` at eight threads gave the identical layout;
+release 2.1 is built from it (record *Release 2.1*).
+
+Two targets stay unmet. The span of the accumulator and table gates is 776
+and 1,000 um against 150 um, since only the arrays met it. Global routing
+still has 313 gcell edges over capacity where detailed routing starts,
+which detailed routing cleared. Both are listed in ``signoff/pending``.
