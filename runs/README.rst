@@ -66,6 +66,7 @@ run commit   stage reached     cells     WNS ns   TNS ns   hold ns  overflow  DR
 53  94c531c  routed, partial   81,684    +0.335   0        +0.065   328       n/a   n/a             release_2_1_trials.rst
 54  (02:20)  routed            81,684    +0.335   0        +0.065   328       n/a   n/a             release_2_1_trials.rst
 55  569df89  routed, partial   81,684    +0.579   0        +0.068   313       n/a   n/a             release_2_1_trials.rst
+56  661fbdd  release 2.1, pass 81,679    +0.417   0        +0.044   313       0     1,567,200       release_2_1.rst
 === ======== ================= ========= ======== ======== ======== ========= ===== =============== =========================
 
 Run 1 was made on the RTL as it stood before its first commit, so its
@@ -129,6 +130,6 @@ sign-off's slack, clocks, electrical and power checks; run 54's setting
 was committed with run 55's). Run 56 is release 2.1's release run
 (``release_2_1.rst``).
 
-``signoff.csv`` holds the main figures of run 25 under ``dpd_adapt`` and
+``signoff.csv`` holds the main figures of run 56 under ``dpd_adapt`` and
 those of release 1.1 from run 13 under ``dpd_adapt_eco1``, each written by
 the sign-off command's ``--record``.
