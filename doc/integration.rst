@@ -3,7 +3,7 @@ Integration notes
 
 ``dpd_adapt`` is delivered as a hard macro for the SoC top. This document
 gives what the top owner needs to place, connect, time and test it. The
-figures come from the release run recorded in runs/ (run 25, release 2.0) and are
+figures come from the release run recorded in runs/ (run 50, release 2.1) and are
 slow-corner figures unless stated.
 
 Views
@@ -61,14 +61,14 @@ among them, do not appear. Scan shift is not modeled (see Timing modes).
 Releases
 --------
 
-Release 2.0 is laid out again from the RTL, with ECO 1's function in the
-RTL and the floorplan of the specification's Floorplan section. Its
-abstract and timing models are in ``views/``. Releases 1.0 and 1.1 are
-rebuilt from their release commit, 917cc2b (local tag v1.1), where
-``make signoff`` lays out both and ``views/`` and ``views/1.1/`` hold their
-views.
+Release 2.1 keeps release 2.0's floorplan and pins and gates the registers
+that hold their value in most cycles. Its abstract and timing models are in
+``views/``. Release 2.0 (commit a11b33c) is not signed off. Releases 1.0
+and 1.1 are rebuilt from their release commit, 917cc2b (local tag v1.1),
+where ``make signoff`` lays out both and ``views/`` and ``views/1.1/`` hold
+their views.
 
-What changes for the top from release 1.1 to 2.0:
+What changes for the top from release 1.1 to 2.1:
 
 * Nothing at the pins. The outline and every pin's name, layer, shape and
   place equal release 1.1's abstract (``make check-drop-in``), and so do the
@@ -76,43 +76,46 @@ What changes for the top from release 1.1 to 2.0:
   Metal1 to Metal5 and TopMetal1, so the abstract differs from release
   1.1's only in its first line and in the pins' antenna figures.
 * The function is release 1.1's: CONTROL[1] ``hold_coefficients``, and
-  ``scan_out`` at 0 whenever ``test_mode`` is low. Each chain now ends
-  through an AND gate with ``test_mode`` that the scan stitching puts in.
-  The chains keep nine ports and their clocks, but their lengths and order
+  ``scan_out`` at 0 whenever ``test_mode`` is low. Each chain ends through
+  an AND gate with ``test_mode`` that the scan stitching puts in. The
+  chains keep nine ports and their clocks, but their lengths and order
   differ (1,429 or 1,430 flops on each ``core_clk`` chain, 200 on
   ``ring_clk``).
 * Timing arcs moved, because the port registers and the clock tree moved.
-  Among the slow model's 354 arcs (smallest slew and load), 312 moved by
-  more than 0.1 ns. The largest moves by group:
+  Taking each arc at the first point of its tables (smallest slew and
+  load) and the larger of rise and fall, 141 of the slow model's 354 arcs
+  moved by more than 0.1 ns from release 1.1 (``scripts/view_arcs.py``),
+  and 276 from release 2.0. The largest moves by group:
 
   ==================================== ============ ============ ===========
-  arc (slow corner)                    release 1.1  release 2.0  change
+  arc (slow corner)                    release 1.1  release 2.1  change
   ==================================== ============ ============ ===========
-  ``coef_valid`` clock to output       3.181 ns     4.088 ns     +0.907 ns
-  ``coef_i`` clock to output, worst    2.477 ns     2.727 ns     +0.250 ns
-  ``ring_out_data`` clock to output    1.033 ns     1.610 ns     +0.577 ns
-  ``ref_i`` hold, worst                1.061 ns     1.708 ns     +0.647 ns
-  ``obs_q`` hold, worst                1.234 ns     1.512 ns     +0.278 ns
-  ``ring_in_addr`` setup, worst        0.144 ns     0.725 ns     +0.581 ns
-  ``core_rst_n`` setup                 -1.136 ns    -0.693 ns    +0.444 ns
-  ``core_clk`` max clock tree path     2.021 ns     2.270 ns     +0.249 ns
-  ``core_clk`` min clock tree path     1.664 ns     1.715 ns     +0.051 ns
+  ``coef_valid`` clock to output       3.181 ns     3.947 ns     +0.766 ns
+  ``coef_index`` clock to output       2.548 ns     2.781 ns     +0.233 ns
+  ``coef_i`` clock to output, worst    2.714 ns     2.903 ns     +0.189 ns
+  ``ring_out_addr`` clock to output    1.658 ns     1.064 ns     -0.594 ns
+  ``ref_i`` hold, worst                1.396 ns     1.792 ns     +0.396 ns
+  ``obs_valid`` hold                   1.039 ns     1.370 ns     +0.331 ns
+  ``obs_valid`` setup                  -0.591 ns    -0.966 ns    -0.375 ns
+  ``ring_rst_n`` setup                 0.737 ns     0.199 ns     -0.538 ns
+  ``core_rst_n`` setup                 -1.136 ns    -1.375 ns    -0.239 ns
+  ``core_clk`` max clock tree path     2.030 ns     2.234 ns     +0.205 ns
+  ``core_clk`` min clock tree path     1.677 ns     1.705 ns     +0.028 ns
   ==================================== ============ ============ ===========
 
-  At the fast corner the largest change is the hold of ``ref_i``, from
-  0.502 to 0.748 ns. Every port still meets its budget in sign-off, which
-  times the ports against the clock as the tree delivers it. The top's tree
-  should allow for the latency that the new models give.
-* Power on the workload rises from 91.04 to about 95.8 mW (the release
-  record gives the figure), mostly in the clock network. Release 2.0 is not
-  signed off for its own power goal.
+  At the fast corner 59 arcs moved by more than 0.1 ns; the largest are
+  ``coef_valid`` clock to output, from 1.378 to 1.671 ns, and the hold of
+  ``ref_i``, from 0.644 to 0.779 ns. Every port still meets its budget in
+  sign-off, which times the ports against the clock as the tree delivers
+  it. The top's tree should allow for the latency that the new models give.
+* Power on the workload falls from 91.04 to 81.77 mW (run 50).
 
 ================================ ============ =========================================
 file                             release      content
 ================================ ============ =========================================
-views/dpd_adapt.lef              2.0          abstract
-views/dpd_adapt_slow.lib         2.0          timing model, slow
-views/dpd_adapt_fast.lib         2.0          timing model, fast
+views/dpd_adapt.lef              2.1          abstract
+views/dpd_adapt_slow.lib         2.1          timing model, slow
+views/dpd_adapt_fast.lib         2.1          timing model, fast
 ================================ ============ =========================================
 
 Outline and pins
@@ -133,8 +136,8 @@ The block's grid ends in VDD and VSS pins on TopMetal1, vertical straps
 over the whole core. The top connects them from TopMetal2, which carries no
 shape of the block, so the top's own TopMetal2 straps must keep 5 um from
 each other where one is wider than 5 um and they run side by side for over
-50 um. The block draws 95.8 mW on the workload run at the typical corner
-(91.0 mW in release 1.1). Its own static drop is 0.38% of the supply with
+50 um. The block draws 81.77 mW on the workload run at the typical corner
+(91.0 mW in release 1.1). Its own static drop is 0.44% of the supply on VDD and 0.41% on VSS with
 ideal supplies at its pins, so nearly all of the 3% budget is left to the
 top.
 
@@ -149,22 +152,23 @@ step of 400 um where the kit has window rules).
 =========== ========== ============ ================== =====================
 layer       density    kit limits   lowest window      rules
 =========== ========== ============ ================== =====================
-Activ       33.5%      35 to 55%    32.6% (25 to 65)   AFil.g, AFil.g1-g3
-GatPoly     21.8%      15% min      no window rule     GFil.g
-Metal1      26.8%      35 to 60%    26.4% (25 to 75)   M1.j, M1.k, M1Fil.h
-Metal2      10.7%      35 to 60%    8.7%  (25 to 75)   M2.j, M2.k, M2Fil.h
-Metal3      14.5%      35 to 60%    12.2% (25 to 75)   M3.j, M3.k, M3Fil.h
-Metal4      12.4%      35 to 60%    9.6%  (25 to 75)   M4.j, M4.k, M4Fil.h
-Metal5      10.7%      35 to 60%    8.0%  (25 to 75)   M5.j, M5.k, M5Fil.h
+Activ       33.5%      35 to 55%    31.5% (25 to 65)   AFil.g, AFil.g1-g3
+GatPoly     21.6%      15% min      no window rule     GFil.g
+Metal1      26.9%      35 to 60%    24.9% (25 to 75)   M1.j, M1.k, M1Fil.h
+Metal2      11.5%      35 to 60%    9.1%  (25 to 75)   M2.j, M2.k, M2Fil.h
+Metal3      15.1%      35 to 60%    12.8% (25 to 75)   M3.j, M3.k, M3Fil.h
+Metal4      14.0%      35 to 60%    10.4% (25 to 75)   M4.j, M4.k, M4Fil.h
+Metal5      11.5%      35 to 60%    8.4%  (25 to 75)   M5.j, M5.k, M5Fil.h
 TopMetal1   5.8%       25 to 70%    no window rule     TM1.c, TM1.d
 TopMetal2   0%         25 to 70%    no window rule     TM2.c, TM2.d
 =========== ========== ============ ================== =====================
 
 The top's fill must bring Activ, Metal1 to Metal5 and TopMetal1 inside the
 block's outline up to the kit's minimum, which means about 0.05 mm2 of
-Activ, 0.27 mm2 of Metal1, 0.67 to 0.83 mm2 on each of Metal2 to Metal5
-and 0.65 mm2 of TopMetal1 (``make check-density`` on release 2.0's GDS), spread so that every 800 um window of Metal2 to Metal5
-reaches 25%. No layer is over its maximum, and GatPoly already meets its
+Activ, 0.27 mm2 of Metal1, 0.67 to 0.80 mm2 on each of Metal2 to Metal5
+and 0.65 mm2 of TopMetal1 (``make check-density`` on release 2.1's GDS,
+run 56), spread so that every 800 um window of Metal1 to Metal5 reaches
+25%. No layer is over its maximum, and GatPoly already meets its
 minimum. Fill on Metal1 to Metal5 inside the outline must keep the kit's
 spacing to the block's wires, which the abstract covers with obstructions,
 so it is placed on the merged GDS rather than from the abstract.
@@ -175,8 +179,8 @@ Clocks and timing
 ======================= ============ ============ ==================================
 clock                   period       latency      note
 ======================= ============ ============ ==================================
-core_clk                7.14 ns      2.10 ns      0.92 ns at the fast corner
-ring_clk                25 ns        0.68 ns      asynchronous to core_clk
+core_clk                7.14 ns      2.13 ns      0.93 ns at the fast corner
+ring_clk                25 ns        0.45 ns      asynchronous to core_clk
 ======================= ============ ============ ==================================
 
 The port budgets hold against the mean clock arrival at the block's port
@@ -224,7 +228,7 @@ scan port and ring port, and the functional budgets on the streams and the
 coefficient port. The top times shift from the block's netlist and
 parasitics under those constraints, or holds the scan ports to these
 budgets, because the models carry no shift arcs. Sign-off timed shift on
-the block at all three corners with no violation (run 25).
+the block at all three corners with no violation (run 50).
 
 Resets and test
 ---------------

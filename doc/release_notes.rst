@@ -1,6 +1,71 @@
 Release notes
 =============
 
+Release 2.1
+-----------
+
+Release 2.1 of ``dpd_adapt`` has release 2.0's function, floorplan and
+pins, with the registers that hold their value in most cycles moved behind
+clock gates of their own. Its release run (run 56 in runs/, a clean checkout of commit 661fbdd)
+ended SIGNOFF PASS, with the power goal met at 81.77 mW. Two of its own
+layout targets are missed and stand in ``signoff/pending``: the span of the
+accumulator and table clock gates, whose own check fails, and the
+global-route overflow where detailed routing starts. Release 1.1 stays the
+signed-off release while they are open.
+
+What changed:
+
+* The RTL gates 2,559 registers behind 73 new ``clock_gate`` instances in
+  the boundary cell, binning, capture, basis generator, sequencer, register
+  block and lanes (specification, Clock gating of held registers). Each
+  gate's enable is its words' old load condition with the unit's run
+  condition, so every word loads in the same cycles as before; the
+  top-level testbench passes bit-exact, and the function is release 2.0's.
+  Synthesis gives 81,679 cells, since the enable multiplexers go.
+* Power on the workload falls from 95.75 to 81.77 mW. The registers
+  that the workload clocks while they hold fall from 2,346 (12.6 mW of
+  internal power) to 405 (2.2 mW).
+* The single root buffer that the tree builder puts behind a clock gate of
+  at most eight registers is moved to the centre of those registers and
+  joins the gate's placement group, so that inside a lane's tile it stands
+  beside them. The tree uses buffers of size 4 to 16 only, placement is
+  also routability-driven, and timing repair on the global routes keeps a
+  setup margin of 0.3 ns.
+* Outline, pins and the views' names are release 1.1's. The timing arcs
+  moved (integration notes, Releases).
+
+The release contains:
+
+* the RTL, its testbench (equal to the locked copy), unit testbenches and
+  reference model;
+* the abstract and the slow and fast timing models in ``views/``;
+* the scripts that rebuild the GDS, routed netlist, parasitics and
+  functional-mode SDC with ``make views``, and ``flow/eco.tcl`` as the ECO
+  stage for changes to this layout;
+* the records of the trials (``runs/release_2_1_trials.rst``) and of the
+  release run (``runs/release_2_1.rst``), and the power breakdown and
+  held-register reports that ``make signoff`` writes.
+
+Figures of release 2.1 (run 56): setup +0.417 ns at the slow corner, hold
++0.044 ns at the fast corner, insertion delay 2.34 ns and skew 0.47 ns
+(the project's check; the sign-off command reports 0.463 ns of skew and
+holds it to no limit), static drop 0.44% (VDD) and 0.41% (VSS), 81.77 mW
+on the workload, DRC and LVS clean, 198 update cycles, coverage 99.2% of
+lines and 98.2% of branches, 29 of 30 and 19 of 20 mutants caught, 81,679
+synthesized cells.
+
+Known limits added or changed by release 2.1:
+
+* Hold at the fast corner has 44 ps to spare (8 ps in release 2.0, 45 ps
+  in release 1.1).
+* The span of the accumulator and table clock gates (776 and 1,000 um) and the
+  global-route overflow where detailed routing starts (500 gcell edges)
+  miss release 2.1's own targets of 150 um and none.
+* The static drop is 0.44% (VDD) and 0.41% (VSS), against 0.38% in release 2.0, at the rows
+  outside the lane tiles where the lanes' clock buffers are packed.
+* The surviving mutants are a new draw (testbench README).
+* The other limits of release 2.0 stand.
+
 Release 2.0
 -----------
 
@@ -8,8 +73,7 @@ Release 2.0 of ``dpd_adapt`` has release 1.1's function, with ECO 1 in the
 RTL, and is laid out again on a floorplan designed from the data flow. It
 is not signed off: the release run (run 25 in runs/, a clean checkout of
 commit a11b33c) ended SIGNOFF OPEN, with every sign-off check passing but
-release 2.0's own power goal, which stands in ``signoff/pending``. Release
-1.1 stays the signed-off release.
+release 2.0's own power goal. Release 2.1 replaces it.
 
 What changed:
 
