@@ -1,5 +1,5 @@
 # each lane's accumulator file as an array of upright words: bit b of every word in row b of its
-# tier, real words in one tier and imaginary words in the other, columns in index order
+# tier, each column's real and imaginary words side by side with the cells that they share
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set first_row [lindex [$block getRows] 0]
@@ -87,6 +87,7 @@ proc seed_logic {placed levels} {
     expr {[dict size $seeded] - [llength $placed]}
 }
 
+set ::array_logic {}
 foreach lane {0 1} {
     set pattern "^g_lane\\\[$lane\\\]\\.u_lane\\.u_inner\\.g_column\\\[(\\d+)\\\]\\.u_(real|imaginary)_gate\\.u_cell\$"
     set words {}
@@ -116,7 +117,7 @@ foreach lane {0 1} {
     # size and place: centred where the first placement put the file, inside the lane's tile
     set pitch [snap [ord::microns_to_dbu $array_word_pitch] $site_width 0]
     set tier_step [expr {($bits + $array_tier_gap) * $row_height}]
-    set width [expr {$columns * $pitch}]
+    set width [expr {(($columns / 2 + 1) / 2) * 4 * $pitch}]
     set height [expr {$tier_step + $bits * $row_height}]
     set tile_bottom [expr {$lane == 0 ? [$core yMax] - [ord::microns_to_dbu $tile_height] : [$core yMin]}]
     set tile_top [expr {$tile_bottom + [ord::microns_to_dbu $tile_height]}]
@@ -139,28 +140,116 @@ foreach lane {0 1} {
         }
     }
 
-    # registers and gates, fixed in place; the real tier is the one nearer the tile's inner edge
-    set tiers [expr {$lane == 0 ? {real imaginary} : {imaginary real}}]
+    # registers fixed in place, in groups of two columns' four words with the cells that the words share
+    # between them: the input gate of a column's real and imaginary bit, and the read multiplexer cells
+    # that take the same bit of both columns; five groups in the lower tier and four in the upper one
+    set input_slot [snap [ord::microns_to_dbu $array_input_slot] $site_width 0]
+    set select_slot [snap [ord::microns_to_dbu $array_select_slot] $site_width 0]
+    set block_width [expr {4 * $register_width + 2 * $input_slot + 4 * $select_slot}]
+    if {$block_width > 4 * $pitch - 2 * [[[dict get $words real 1] getMaster] getWidth]} {
+        error "arrays: a word pitch of $array_word_pitch um leaves no room for the clock gates"
+    }
+    set registers {}
+    dict for {kind gates} $words {
+        dict for {column gate} $gates {
+            dict set registers $kind $column [word_registers $gate]
+        }
+    }
+    set groups [expr {$columns / 2}]
+    set lower_groups [expr {($groups + 1) / 2}]
     set placed {}
-    foreach kind $tiers tier {0 1} {
-        dict for {column gate} [dict get $words $kind] {
-            set word_x [expr {$left + ($column - 1) * $pitch}]
-            set word_y [expr {$bottom + $tier * $tier_step}]
-            dict for {bit register} [word_registers $gate] {
-                set y [expr {$word_y + $bit * $row_height}]
-                $register setOrient [dict get $row_orients $y]
-                $register setLocation $word_x $y
+    set shared 0
+    for {set group 0} {$group < $groups} {incr group} {
+        set tier [expr {$group < $lower_groups ? 0 : 1}]
+        set group_x [expr {$left + ($group - $tier * $lower_groups) * 4 * $pitch}]
+        set word_y [expr {$bottom + $tier * $tier_step}]
+        set first [expr {2 * $group + 1}]
+        set second [expr {$first + 1}]
+        set offsets [dict create \
+            real,$first 0 \
+            imaginary,$first [expr {$register_width + $input_slot}] \
+            imaginary,$second [expr {2 * $register_width + $input_slot + 4 * $select_slot}] \
+            real,$second [expr {3 * $register_width + 2 * $input_slot + 4 * $select_slot}]]
+        set input_offsets [dict create $first $register_width $second [expr {3 * $register_width + $input_slot + 4 * $select_slot}]]
+        set select_offsets [dict create imaginary [expr {2 * $register_width + $input_slot}] \
+            real [expr {2 * $register_width + $input_slot + 2 * $select_slot}]]
+        for {set bit 0} {$bit < $bits} {incr bit} {
+            set y [expr {$word_y + $bit * $row_height}]
+            set orient [dict get $row_orients $y]
+            dict for {key offset} $offsets {
+                lassign [split $key ,] kind column
+                set register [dict get $registers $kind $column $bit]
+                $register setOrient $orient
+                $register setLocation [expr {$group_x + $offset}] $y
                 $register setPlacementStatus LOCKED
                 lappend placed $register
             }
-            set y [expr {$word_y + ($bits / 2) * $row_height}]
-            $gate setOrient [dict get $row_orients $y]
-            $gate setLocation [expr {$word_x + $register_width}] $y
-            $gate setPlacementStatus PLACED
+
+            # the input gate of each column, which feeds its real and imaginary bit alone
+            foreach column [list $first $second] {
+                set input [[[dict get $registers real $column $bit] findITerm D] getNet]
+                set loads {}
+                set driver ""
+                foreach iterm [$input getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set driver [$iterm getInst]
+                    } else {
+                        lappend loads [$iterm getInst]
+                    }
+                }
+                if {$driver ne "" && [llength $loads] == 2 && [lsearch -exact $loads [dict get $registers imaginary $column $bit]] >= 0
+                    && [$driver getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} {
+                    $driver setOrient $orient
+                    $driver setLocation [expr {$group_x + [dict get $input_offsets $column]}] $y
+                    $driver setPlacementStatus LOCKED
+                    lappend ::array_logic $driver
+                    incr shared
+                }
+            }
+
+            # the read multiplexer cells that take this bit of both columns
+            foreach kind {imaginary real} {
+                set other_net [[[dict get $registers $kind $second $bit] findITerm Q] getNet]
+                set slot 0
+                foreach iterm [[[[dict get $registers $kind $first $bit] findITerm Q] getNet] getITerms] {
+                    set cell [$iterm getInst]
+                    if {![$iterm isInputSignal] || $slot == 2 || [$cell getPlacementStatus] in {FIRM LOCKED FIXED COVER}
+                        || ![regexp {^sg13g2_a22?1?oi} [[$cell getMaster] getName]]} {
+                        continue
+                    }
+                    set both 0
+                    foreach pin [$cell getITerms] {
+                        if {[$pin isInputSignal] && [$pin getNet] eq $other_net} {
+                            set both 1
+                        }
+                    }
+                    if {$both} {
+                        $cell setOrient $orient
+                        $cell setLocation [expr {$group_x + [dict get $select_offsets $kind] + $slot * $select_slot}] $y
+                        $cell setPlacementStatus LOCKED
+                        lappend ::array_logic $cell
+                        incr slot
+                        incr shared
+                    }
+                }
+            }
+        }
+
+        # clock gates beside their group, free to move
+        set index 0
+        foreach kind {real imaginary} {
+            foreach column [list $first $second] {
+                set y [expr {$word_y + ($bits / 2 - 2 + $index) * $row_height}]
+                set gate [dict get $words $kind $column]
+                $gate setOrient [dict get $row_orients $y]
+                $gate setLocation [expr {$group_x + $block_width}] $y
+                $gate setPlacementStatus PLACED
+                incr index
+            }
         }
     }
-    set seeded [seed_logic $placed $array_seed_levels]
-    puts [format "arrays: lane %d, %d words of %d bits in two tiers at (%.1f, %.1f) to (%.1f, %.1f) um, %d logic cells seeded" \
+    set seeded [seed_logic [concat $placed $::array_logic] $array_seed_levels]
+    puts [format "arrays: lane %d, %d words of %d bits in two tiers at (%.1f, %.1f) to (%.1f, %.1f) um, %d shared cells fixed beside them, %d logic cells seeded" \
         $lane [expr {2 * $columns}] $bits [ord::dbu_to_microns $left] [ord::dbu_to_microns $bottom] \
-        [ord::dbu_to_microns [expr {$left + $width}]] [ord::dbu_to_microns [expr {$bottom + $height}]] $seeded]
+        [ord::dbu_to_microns [expr {$left + $width}]] [ord::dbu_to_microns [expr {$bottom + $height}]] $shared $seeded]
 }
