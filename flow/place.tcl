@@ -9,33 +9,12 @@ set_dont_use $dont_use
 # scan_en and test_mode are left free in the layout, so that their nets get buffer trees and shift paths are repaired
 unset_case_analysis [get_ports {scan_en test_mode}]
 
-# clock nets of the accumulator and table gates weighted, so that each gate's registers are placed together
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $clock_gate_cell} {
-        continue
-    }
-    dict for {pattern weight} $array_net_weights {
-        if {[regexp $pattern [string map {\\ ""} [$inst getName]]]} {
-            [[$inst findITerm GCLK] getNet] setWeight $weight
-        }
-    }
-}
-
-# first placement, which orders the chains and places the register arrays
+# first placement, which only orders the chains
 global_placement -density $place_density
-if {$register_arrays} {
-    source flow/register_arrays.tcl
-}
 source flow/scan_stitch.tcl
 
 # placement with the chains
 global_placement -density $place_density -timing_driven -skip_initial_place {*}$place_options
-if {[info exists array_logic]} {
-    foreach cell $array_logic {
-        $cell setPlacementStatus PLACED
-    }
-}
 estimate_parasitics -placement
 buffer_ports
 repair_design

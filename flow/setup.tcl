@@ -90,17 +90,6 @@ set ring_chains 1
 set place_density 0.62
 set place_options -routability_driven
 
-# trials of release 2.1 on the span of the array gates: weights of their clock nets by gate name, and the
-# lanes' accumulator files as arrays
-set array_net_weights {}
-set register_arrays 0
-set array_word_pitch 35.0
-set array_tier_gap 3
-set array_margin 20.0
-set array_seed_levels 3
-set array_input_slot 2.4
-set array_select_slot 3.84
-
 # clock tree
 set trunk_cell sg13g2_buf_16
 set trunk_spacing 400.0
