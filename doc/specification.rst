@@ -590,8 +590,20 @@ rows. The reasons for each place are these.
   from the south one) and leave a band of 172 um between them. Placement
   and legalization keep every cell outside a lane's group out of its tile,
   so the reference and coefficient port registers stay in the band at the
-  west pins, and the clock tree reaches the lane registers from buffers
-  outside the tiles.
+  west pins.
+* A cell that the flow adds (a repair or tree buffer, an inverter, a delay
+  cell or a clock gate copy) joins a lane's group before each legalization
+  when all its loads lie in that group. In release 2.1's first layout
+  (run 56) no added cell joined a group, so legalization placed 1,300 repair
+  and 499 clock buffers that served a single lane outside its tile, along
+  its edges, and their nets crossed the edges where global routing
+  overflowed.
+* Synthesis buffers are removed before placement, since they were chosen
+  before the cells had places. Repair after placement buffers the same
+  nets from the places.
+* The routability-driven placement judges congestion from global routes
+  with the router's own layer adjustments, so that it makes room where
+  the router will be short of tracks.
 * Timing is repaired on the global routes with a setup margin of 0.3 ns.
   The flow's single set of wire values read a register block path 0.44 ns
   faster than sign-off's maximum RC at the slow corner, where weak cells
@@ -674,7 +686,11 @@ buffer of a gate or copy of at most eight registers is moved to the centre
 of its registers and joins its gate's placement group, so that it is
 legalized beside them. Driving the registers from the gate itself, without
 the buffer, gave clock slews up to 0.54 ns at the slow corner, far over
-sign-off's clock slew limit.
+sign-off's clock slew limit. Where the root buffer only drives a second
+buffer of at most eight loads, the root is taken out and the second buffer
+takes its place, which saves a stage of about 0.25 ns. The root of a larger
+gated tree is moved beside its gate, since the gate is a size 1: lane 1's
+run gate drove its root 445 um away, which took 0.49 ns.
 
 Each SRAM must be clocked before the registers that capture its read data
 and within the skew limit of the other registers. On the global routes, an

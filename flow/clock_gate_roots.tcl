@@ -23,6 +23,8 @@ foreach inst [$block getInsts] {
 
 set moved 0
 set grouped 0
+set chains 0
+set roots 0
 foreach gate $gates {
     set loads [input_loads [[$gate findITerm GCLK] getNet]]
     if {[llength $loads] != 1 || ![string match clkbuf_* [[[lindex $loads 0] getInst] getName]]} {
@@ -30,7 +32,43 @@ foreach gate $gates {
     }
     set buffer [[lindex $loads 0] getInst]
     set sinks [input_loads [[$buffer findITerm X] getNet]]
+
+    # a root buffer that only drives a second buffer of at most eight loads adds a stage of about
+    # 0.25 ns: it is taken out, and the second buffer is moved in its place
+    if {[llength $sinks] == 1 && [string match clkbuf_* [[[lindex $sinks 0] getInst] getName]]} {
+        set second [[lindex $sinks 0] getInst]
+        set second_sinks [input_loads [[$second findITerm X] getNet]]
+        if {[llength $second_sinks] <= $gate_group_size} {
+            set middle [[$buffer findITerm X] getNet]
+            [$second findITerm A] disconnect
+            [$second findITerm A] connect [[$gate findITerm GCLK] getNet]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $middle
+            set buffer $second
+            set sinks $second_sinks
+            incr chains
+        }
+    }
     if {[llength $sinks] > $gate_group_size} {
+        continue
+    }
+
+    # the root of a tree of buffers stands beside its gate, so that the gate, a size 1, drives a short
+    # net: lane 1's run gate drove its root 445 um away, which took 0.49 ns
+    set tree [expr {[llength $sinks] > 1}]
+    foreach iterm $sinks {
+        if {![string match clkbuf_* [[$iterm getInst] getName]]} {
+            set tree 0
+        }
+    }
+    if {$tree} {
+        lassign [$gate getLocation] x y
+        $buffer setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
+        set group [$gate getGroup]
+        if {$group ne "NULL" && [$buffer getGroup] eq "NULL"} {
+            $group addInst $buffer
+        }
+        incr roots
         continue
     }
     set registers 1
@@ -58,4 +96,5 @@ foreach gate $gates {
         incr grouped
     }
 }
+puts "clock gates: $chains chains of two root buffers cut to one, $roots tree roots moved beside their gates"
 puts "clock gates: $moved root buffers of at most $gate_group_size registers moved to their registers, $grouped of them into their gate's group"

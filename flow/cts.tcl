@@ -83,6 +83,7 @@ foreach buffer $trunk {
         set_dont_touch [$input getName]
     }
 }
+join_lane_groups
 detailed_placement
 puts [format "trunk: %d %s from (%.0f, %.0f) to the centre of %d sinks at (%.0f, %.0f), tap net %s" \
     [llength $trunk] $trunk_cell $pin_x $start_y [llength $sinks] $centre_x $centre_y [$tap_net getName]]
@@ -106,9 +107,11 @@ report_worst_slack -min -digits 3
 # timing repair
 keep_port_buffers
 repair_clock_nets
+join_lane_groups
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -hold -hold_margin $hold_margin
+join_lane_groups
 detailed_placement
 check_placement -verbose
 connect_supplies

@@ -9,6 +9,15 @@ set_dont_use $dont_use
 # scan_en and test_mode are left free in the layout, so that their nets get buffer trees and shift paths are repaired
 unset_case_analysis [get_ports {scan_en test_mode}]
 
+# synthesis buffers out, since they were chosen before the cells had places: repair after placement
+# buffers the same nets from the places
+remove_buffers
+
+# routability-driven placement judges congestion from global routes, with the router's own adjustments
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
 # first placement, which only orders the chains
 global_placement -density $place_density
 source flow/scan_stitch.tcl
@@ -18,6 +27,7 @@ global_placement -density $place_density -timing_driven -skip_initial_place {*}$
 estimate_parasitics -placement
 buffer_ports
 repair_design
+join_lane_groups
 detailed_placement
 check_placement -verbose
 connect_supplies

@@ -8,6 +8,9 @@ source $wire_values
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use
 
+# reports of an earlier run go first, since a route with no edge over its capacity writes none
+file delete -force $build_dir/5_1_congestion.rpt $build_dir/5_1_congestion_first.rpt
+
 # global route, which stops on any overflow
 # capacity is held back mostly on Metal2 and Metal3, where pin access crowds the detailed router
 foreach {layer adjustment} $layer_adjustments {
@@ -28,17 +31,23 @@ source flow/sram_clock.tcl
 keep_port_buffers
 repair_design
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+join_lane_groups
 detailed_placement
-global_route -end_incremental
 
-# gcell edges over their adjusted capacity where detailed routing starts, from the congestion report
+# gcell edges over their adjusted capacity where detailed routing starts: the incremental route writes
+# its markers to the congestion report, and stores none when no edge is over, so the first route's
+# report is moved aside
+if {[file exists $build_dir/5_1_congestion.rpt]} {
+    file rename -force $build_dir/5_1_congestion.rpt $build_dir/5_1_congestion_first.rpt
+}
+global_route -end_incremental
+set overflow_edges 0
 if {[file exists $build_dir/5_1_congestion.rpt]} {
     set report [open $build_dir/5_1_congestion.rpt]
-    puts "route: [regexp -all -line {^violation type:} [read $report]] gcell edges over their adjusted capacity where detailed routing starts"
+    set overflow_edges [regexp -all -line {^violation type:} [read $report]]
     close $report
-} else {
-    puts "route: no congestion report was written"
 }
+puts "route: $overflow_edges gcell edges over their adjusted capacity where detailed routing starts"
 estimate_parasitics -global_routing
 report_checks -scenes slow -path_delay max -group_path_count 10 -format full_clock_expanded > $build_dir/5_1_grt_paths.txt
 report_checks -scenes fast -path_delay min -group_path_count 10 -format full_clock_expanded > $build_dir/5_1_grt_hold.txt
@@ -57,6 +66,7 @@ if {$setup_slack < $route_slack_floor || $hold_slack < $route_slack_floor} {
 
 # antennas, then fill before detailed routing
 repair_antennas $diode_cell -ratio_margin 20
+join_lane_groups
 detailed_placement
 check_placement -verbose
 filler_placement $fill_cells

@@ -48,6 +48,51 @@ proc connect_supplies {} {
     global_connect
 }
 
+# Cells that the flow adds (repair and tree buffers, inverters, delay cells, clock gate copies) belong to no
+# placement group, so legalization used to put every one that serves a lane outside its tile, 1,800 of them
+# along the tile edges in release 2.1. A cell whose loads all lie in one lane's group joins that group.
+proc join_lane_groups {} {
+    set block [ord::get_db_block]
+    set joined 0
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [$inst isFixed]
+                || ![regexp {^sg13g2_(buf|inv|dlygate|slgcp)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set target ""
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                set net [$iterm getNet]
+                if {[llength [$net getBTerms]] > 0} {
+                    set target "none"
+                }
+                foreach load [$net getITerms] {
+                    if {![$load isInputSignal]} {
+                        continue
+                    }
+                    set group [[$load getInst] getGroup]
+                    if {$group eq "NULL" || ($target ne "" && $target ne $group)} {
+                        set target "none"
+                    } elseif {$target eq ""} {
+                        set target $group
+                    }
+                }
+            }
+            if {$target ne "" && $target ne "none"} {
+                $target addInst $inst
+                incr joined
+                set changed 1
+            }
+        }
+    }
+    puts "lane groups: $joined added cells joined their lane"
+}
+
 # the buffer between each data port and its logic, which repair could otherwise remove or bypass
 proc keep_port_buffers {} {
     foreach bterm [[ord::get_db_block] getBTerms] {
