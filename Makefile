@@ -128,11 +128,20 @@ check-spans: $(FINAL_DEF)
 check-spans-selftest:
 	python3 scripts/clock_gate_span.py --selftest
 
+# gcell edges over their adjusted capacity where detailed routing starts, against none
+.PHONY: check-route-overflow check-route-overflow-selftest
+
+check-route-overflow: $(ROUTE_DEF)
+	python3 scripts/check_route_overflow.py $(BUILD)/5_route.log $(BUILD)/5_1_congestion.rpt $(BUILD)/route_overflow.txt
+
+check-route-overflow-selftest:
+	python3 scripts/check_route_overflow.py --selftest
+
 early: $(PLACE_DEF)
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACE_DEF)
 
 flow-ci: place equiv flow-check check-floorplan check-floorplan-selftest check-lanes-placed check-lanes-selftest \
-	check-spans-selftest early
+	check-spans-selftest check-route-overflow-selftest early
 
 # the test command of CI: function checks of sign-off, the unit testbenches, then the flow through placement
 bench:
@@ -322,8 +331,8 @@ power-breakdown-selftest:
 OWN_CHECKS = check-floorplan check-floorplan-selftest check-clock-tree check-clock-tree-selftest \
 	sim4 sim4-netlist sim4-netlist-selftest scan-sim scan-sim-selftest equiv equiv-selftest \
 	check-density check-density-selftest unit unit-selftest \
-	check-lanes check-lanes-selftest check-spans check-spans-selftest check-drop-in check-drop-in-selftest \
-	power-breakdown power-breakdown-selftest held-registers held-registers-selftest
+	check-lanes check-lanes-selftest check-spans check-spans-selftest check-route-overflow check-route-overflow-selftest \
+	check-drop-in check-drop-in-selftest power-breakdown power-breakdown-selftest held-registers held-registers-selftest
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 signoff: gds views
