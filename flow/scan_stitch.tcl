@@ -120,6 +120,11 @@ foreach chain $chains {
     $scan_out disconnect
     if {$tied ne "NULL" && [load_count $tied] == 0} {
         remove_drivers $tied
+    } elseif {$tied ne "NULL" && [$tied getName] eq [$scan_out getName]} {
+        # with the synthesis buffers removed, the port's net is also the constant that other logic reads;
+        # it keeps driving that logic under a name of its own, since a net named as a port bit joins the
+        # port in the netlist
+        $tied rename "scan_out_tie_$chain_index"
     }
 
     # the chain's end reaches its port through an AND with test_mode, so that scan_out stays at 0
