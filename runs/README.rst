@@ -4,8 +4,10 @@ Runs
 One row for each run of the flow that decided something. Setup slack is at
 the slow corner (1.08 V, 125 C) with 5% OCV and 0.2 ns uncertainty, hold at
 the fast corner, both with ideal clocks before the clock tree. Overflow is
-the global placer's final overflow. Area is the standard-cell area of the
-scan-inserted netlist, which sizes the core. The record of each run gives
+the global placer's final overflow (a share) up to run 25, and from run 26
+the gcell edges over their adjusted capacity where detailed routing starts.
+Area is the standard-cell area of the scan-inserted netlist, which sizes
+the core. The record of each run gives
 the paths, the diagnosis and the fix.
 
 === ======== ================= ========= ======== ======== ======== ========= ===== =============== =========================
@@ -67,6 +69,71 @@ run commit   stage reached     cells     WNS ns   TNS ns   hold ns  overflow  DR
 54  (02:20)  routed            81,684    +0.335   0        +0.065   328       n/a   n/a             release_2_1_trials.rst
 55  569df89  routed, partial   81,684    +0.579   0        +0.068   313       n/a   n/a             release_2_1_trials.rst
 56  661fbdd  release 2.1, pass 81,679    +0.417   0        +0.044   313       0     1,567,200       release_2_1.rst
+57  (03:51)  routed, partial   81,684    +0.512   0        +0.047   609       n/a   n/a             release_2_1_trials.rst
+58  (03:51)  routed, partial   81,684    +0.432   0        +0.053   1,033     n/a   n/a             release_2_1_trials.rst
+59  (03:51)  routed, partial   81,684    +0.055   0        +0.074   2,080     n/a   n/a             release_2_1_trials.rst
+60  (03:56)  routed, partial   81,684    +0.204   0        +0.051   1,012     n/a   n/a             release_2_1_trials.rst
+61  (03:56)  routed, partial   81,684    +0.328   0        +0.066   1,866     n/a   n/a             release_2_1_trials.rst
+62  (03:56)  routed, partial   81,684    +0.131   0        +0.070   351       n/a   n/a             release_2_1_trials.rst
+63  (04:05)  routed, partial   81,684    +0.344   0        +0.044   1,926     n/a   n/a             release_2_1_trials.rst
+64  (04:08)  routed, partial   81,684    +0.423   0        +0.062   2,171     n/a   n/a             release_2_1_trials.rst
+65  (04:08)  routed, partial   81,684    +0.002   0        +0.073   2,246     n/a   n/a             release_2_1_trials.rst
+66  (04:11)  routed, partial   81,684    -0.144   -0.284   +0.068   2,652     n/a   n/a             release_2_1_trials.rst
+67  (04:14)  routed, partial   81,684    +0.307   0        +0.060   458       n/a   n/a             release_2_1_trials.rst
+68  (04:14)  routed, partial   81,684    +0.310   0        +0.070   4,529     n/a   n/a             release_2_1_trials.rst
+69  (04:14)  routed, partial   81,684    +0.628   0        +0.062   470       n/a   n/a             release_2_1_trials.rst
+70  (04:17)  routed, partial   81,684    +0.316   0        +0.061   556       n/a   n/a             release_2_1_trials.rst
+71  (04:17)  routed, partial   81,684    +0.580   0        +0.067   400       n/a   n/a             release_2_1_trials.rst
+72  806a951  routed, partial   81,684    +0.432   0        +0.053   1,033     n/a   n/a             release_2_1_trials.rst
+73  806a951  routed, partial   81,684    +0.344   0        +0.044   1,926     n/a   n/a             release_2_1_trials.rst
+74  806a951  routed, partial   81,684    +0.450   0        +0.051   335       n/a   n/a             release_2_1_trials.rst
+75  2e14cb0  routed, partial   81,684    -0.144   -0.284   +0.068   2,652     n/a   n/a             release_2_1_trials.rst
+76  (04:29)  routed, partial   81,684    +0.325   0        +0.070   160       n/a   n/a             release_2_1_trials.rst
+77  (04:29)  routed, partial   81,684    +0.175   0        +0.067   1,383     n/a   n/a             release_2_1_trials.rst
+78  (04:33)  routed, partial   81,684    +0.594   0        +0.070   103       n/a   n/a             release_2_1_trials.rst
+79  (04:33)  routed, partial   81,684    +0.543   0        +0.072   960       n/a   n/a             release_2_1_trials.rst
+80  (04:33)  routed, partial   81,684    +0.451   0        +0.080   148       n/a   n/a             release_2_1_trials.rst
+81  (04:34)  placement         81,684    n/a      n/a      n/a      n/a       n/a   n/a             release_2_1_trials.rst
+82  (04:34)  placement         81,684    n/a      n/a      n/a      n/a       n/a   n/a             release_2_1_trials.rst
+83  (04:38)  routed, partial   81,684    +0.280   0        +0.063   148       n/a   n/a             release_2_1_trials.rst
+84  (04:38)  routed, partial   81,684    +0.394   0        +0.059   123       n/a   n/a             release_2_1_trials.rst
+85  (04:38)  routed, partial   81,684    +0.266   0        +0.076   65        n/a   n/a             release_2_1_trials.rst
+86  (04:42)  routed, partial   81,684    +0.405   0        +0.065   56        n/a   n/a             release_2_1_trials.rst
+87  (04:42)  routed, partial   81,684    +0.478   0        +0.069   48        n/a   n/a             release_2_1_trials.rst
+88  (04:43)  routed, partial   81,684    +0.277   0        +0.067   52        n/a   n/a             release_2_1_trials.rst
+89  (04:47)  routed, partial   81,684    +0.285   0        +0.065   55        n/a   n/a             release_2_1_trials.rst
+90  (04:47)  routed, partial   81,684    +0.435   0        +0.067   50        n/a   n/a             release_2_1_trials.rst
+91  (04:47)  routed, partial   81,684    +0.507   0        +0.071   30        n/a   n/a             release_2_1_trials.rst
+92  (04:55)  routed, partial   81,684    +0.357   0        +0.030   75        n/a   n/a             release_2_1_trials.rst
+93  (04:55)  routed, partial   81,684    +0.183   0        +0.061   25        n/a   n/a             release_2_1_trials.rst
+94  (04:55)  global route      81,684    n/a      n/a      n/a      25        n/a   n/a             release_2_1_trials.rst
+95  (05:01)  routed, partial   81,684    +0.273   0        +0.031   12        n/a   n/a             release_2_1_trials.rst
+96  (05:01)  routed, partial   81,684    +0.577   0        +0.050   0         n/a   n/a             release_2_1_trials.rst
+97  (05:02)  routed, partial   81,684    +0.326   0        +0.040   9         n/a   n/a             release_2_1_trials.rst
+98  (05:06)  global route      81,684    n/a      n/a      n/a      10        n/a   n/a             release_2_1_trials.rst
+99  (05:06)  routed, partial   81,684    +0.614   0        +0.060   14        n/a   n/a             release_2_1_trials.rst
+100 (05:06)  routed, partial   81,684    +0.431   0        +0.013   9         n/a   n/a             release_2_1_trials.rst
+101 (05:10)  global route      81,684    n/a      n/a      n/a      4         n/a   n/a             release_2_1_trials.rst
+102 (05:10)  routed, partial   81,684    +0.525   0        +0.070   10        n/a   n/a             release_2_1_trials.rst
+103 (05:10)  routed, partial   81,684    +0.282   0        +0.069   8         n/a   n/a             release_2_1_trials.rst
+104 (05:15)  routed, partial   81,684    +0.572   0        +0.052   0         n/a   n/a             release_2_1_trials.rst
+105 (05:15)  routed, partial   81,684    +0.282   0        +0.069   14        n/a   n/a             release_2_1_trials.rst
+106 (05:15)  global route      81,684    n/a      n/a      n/a      11        n/a   n/a             release_2_1_trials.rst
+107 (05:20)  routed, partial   81,684    +0.564   0        +0.056   5         n/a   n/a             release_2_1_trials.rst
+108 (05:20)  routed, partial   81,684    +0.473   0        +0.030   5         n/a   n/a             release_2_1_trials.rst
+109 (05:20)  routed, partial   81,684    +0.616   0        +0.022   50        n/a   n/a             release_2_1_trials.rst
+110 (05:27)  routed, partial   81,684    +0.277   0        +0.037   2         n/a   n/a             release_2_1_trials.rst
+111 (05:27)  routed, partial   81,684    +0.584   0        +0.062   1         n/a   n/a             release_2_1_trials.rst
+112 (05:27)  routed, partial   81,684    +0.432   0        +0.056   2         n/a   n/a             release_2_1_trials.rst
+113 (05:30)  routed            81,684    +0.549   0        +0.055   0         n/a   n/a             release_2_1_trials.rst
+114 (05:33)  routed            81,684    +0.507   0        +0.061   4         n/a   n/a             release_2_1_trials.rst
+115 ffee449  routed, partial   81,684    +0.548   0        +0.070   2         n/a   n/a             release_2_1_trials.rst
+116 (05:39)  routed            81,684    +0.347   0        +0.066   3         n/a   n/a             release_2_1_trials.rst
+117 (05:41)  routed            81,684    +0.598   0        +0.077   38        n/a   n/a             release_2_1_trials.rst
+118 (05:44)  routed            81,684    +0.470   0        +0.070   5         n/a   n/a             release_2_1_trials.rst
+119 d9e95d0  routed            81,684    +0.484   0        +0.076   3         n/a   n/a             release_2_1_trials.rst
+120 19b0e7a  sign-off, stopped 81,679    n/a      n/a      n/a      2         n/a   n/a             release_2_1_trials.rst
+121 a948a70  release 2.1, pass 81,679    +0.398   0        +0.056   3         0     1,557,800       release_2_1.rst
 === ======== ================= ========= ======== ======== ======== ========= ===== =============== =========================
 
 Run 1 was made on the RTL as it stood before its first commit, so its
