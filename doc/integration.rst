@@ -3,7 +3,7 @@ Integration notes
 
 ``dpd_adapt`` is delivered as a hard macro for the SoC top. This document
 gives what the top owner needs to place, connect, time and test it. The
-figures come from the release run recorded in runs/ (run 50, release 2.1) and are
+figures come from the release run recorded in runs/ (run 121, release 2.1) and are
 slow-corner figures unless stated.
 
 Views
@@ -83,32 +83,39 @@ What changes for the top from release 1.1 to 2.1:
   ``ring_clk``).
 * Timing arcs moved, because the port registers and the clock tree moved.
   Taking each arc at the first point of its tables (smallest slew and
-  load) and the larger of rise and fall, 141 of the slow model's 354 arcs
+  load) and the larger of rise and fall, 210 of the slow model's 354 arcs
   moved by more than 0.1 ns from release 1.1 (``scripts/view_arcs.py``),
-  and 276 from release 2.0. The largest moves by group:
+  and 191 from the views first released as 2.1 (run 56). The largest moves
+  from release 1.1 by group:
 
   ==================================== ============ ============ ===========
   arc (slow corner)                    release 1.1  release 2.1  change
   ==================================== ============ ============ ===========
-  ``coef_valid`` clock to output       3.181 ns     3.947 ns     +0.766 ns
-  ``coef_index`` clock to output       2.548 ns     2.781 ns     +0.233 ns
-  ``coef_i`` clock to output, worst    2.714 ns     2.903 ns     +0.189 ns
-  ``ring_out_addr`` clock to output    1.658 ns     1.064 ns     -0.594 ns
-  ``ref_i`` hold, worst                1.396 ns     1.792 ns     +0.396 ns
-  ``obs_valid`` hold                   1.039 ns     1.370 ns     +0.331 ns
-  ``obs_valid`` setup                  -0.591 ns    -0.966 ns    -0.375 ns
-  ``ring_rst_n`` setup                 0.737 ns     0.199 ns     -0.538 ns
-  ``core_rst_n`` setup                 -1.136 ns    -1.375 ns    -0.239 ns
-  ``core_clk`` max clock tree path     2.030 ns     2.234 ns     +0.205 ns
-  ``core_clk`` min clock tree path     1.677 ns     1.705 ns     +0.028 ns
+  ``coef_valid`` clock to output       3.181 ns     4.040 ns     +0.859 ns
+  ``coef_index`` clock to output       2.548 ns     2.667 ns     +0.119 ns
+  ``ring_out_addr`` clock to output    1.658 ns     0.985 ns     -0.673 ns
+  ``ring_in_data`` setup, worst        0.337 ns     0.723 ns     +0.386 ns
+  ``ref_valid`` setup                  -0.011 ns    0.244 ns     +0.256 ns
+  ``ref_i`` hold, worst                1.396 ns     1.519 ns     +0.123 ns
+  ``obs_valid`` setup                  -0.591 ns    -0.745 ns    -0.154 ns
+  ``ring_rst_n`` setup                 0.737 ns     0.051 ns     -0.686 ns
+  ``core_rst_n`` setup                 -1.136 ns    -1.261 ns    -0.125 ns
+  ``core_clk`` max clock tree path     2.030 ns     2.060 ns     +0.030 ns
+  ``core_clk`` min clock tree path     1.677 ns     1.601 ns     -0.076 ns
+  ``ring_clk`` minimum period          5.305 ns     8.998 ns     +3.694 ns
   ==================================== ============ ============ ===========
 
-  At the fast corner 59 arcs moved by more than 0.1 ns; the largest are
-  ``coef_valid`` clock to output, from 1.378 to 1.671 ns, and the hold of
-  ``ref_i``, from 0.644 to 0.779 ns. Every port still meets its budget in
-  sign-off, which times the ports against the clock as the tree delivers
-  it. The top's tree should allow for the latency that the new models give.
-* Power on the workload falls from 91.04 to 81.77 mW (run 50).
+  At the fast corner 48 arcs moved by more than 0.1 ns; the largest is
+  ``coef_valid`` clock to output, from 1.378 to 1.713 ns. The models'
+  minimum period of ``ring_clk`` stays far below its 25 ns. Every port
+  still meets its budget in sign-off, which times the ports against the
+  clock as the tree delivers it. The top's tree should allow for the
+  latency that the new models give.
+* Release 2.1's views were first cut from run 56's layout (commit
+  661fbdd). They are replaced by those of run 121's layout, with the lanes'
+  added cells placed inside their tiles (release notes); neither was
+  signed off, and release 1.1 stays the signed-off release.
+* Power on the workload falls from 91.04 to 80.68 mW (run 121).
 
 ================================ ============ =========================================
 file                             release      content
@@ -152,22 +159,22 @@ step of 400 um where the kit has window rules).
 =========== ========== ============ ================== =====================
 layer       density    kit limits   lowest window      rules
 =========== ========== ============ ================== =====================
-Activ       33.5%      35 to 55%    31.5% (25 to 65)   AFil.g, AFil.g1-g3
-GatPoly     21.6%      15% min      no window rule     GFil.g
-Metal1      26.9%      35 to 60%    24.9% (25 to 75)   M1.j, M1.k, M1Fil.h
-Metal2      11.5%      35 to 60%    9.1%  (25 to 75)   M2.j, M2.k, M2Fil.h
-Metal3      15.1%      35 to 60%    12.8% (25 to 75)   M3.j, M3.k, M3Fil.h
-Metal4      14.0%      35 to 60%    10.4% (25 to 75)   M4.j, M4.k, M4Fil.h
-Metal5      11.5%      35 to 60%    8.4%  (25 to 75)   M5.j, M5.k, M5Fil.h
+Activ       33.4%      35 to 55%    31.7% (25 to 65)   AFil.g, AFil.g1-g3
+GatPoly     21.7%      15% min      no window rule     GFil.g
+Metal1      26.8%      35 to 60%    25.0% (25 to 75)   M1.j, M1.k, M1Fil.h
+Metal2      10.9%      35 to 60%    8.7%  (25 to 75)   M2.j, M2.k, M2Fil.h
+Metal3      14.6%      35 to 60%    12.6% (25 to 75)   M3.j, M3.k, M3Fil.h
+Metal4      14.0%      35 to 60%    11.8% (25 to 75)   M4.j, M4.k, M4Fil.h
+Metal5      11.7%      35 to 60%    8.7%  (25 to 75)   M5.j, M5.k, M5Fil.h
 TopMetal1   5.8%       25 to 70%    no window rule     TM1.c, TM1.d
 TopMetal2   0%         25 to 70%    no window rule     TM2.c, TM2.d
 =========== ========== ============ ================== =====================
 
 The top's fill must bring Activ, Metal1 to Metal5 and TopMetal1 inside the
 block's outline up to the kit's minimum, which means about 0.05 mm2 of
-Activ, 0.27 mm2 of Metal1, 0.67 to 0.80 mm2 on each of Metal2 to Metal5
+Activ, 0.28 mm2 of Metal1, 0.69 to 0.82 mm2 on each of Metal2 to Metal5
 and 0.65 mm2 of TopMetal1 (``make check-density`` on release 2.1's GDS,
-run 56), spread so that every 800 um window of Metal1 to Metal5 reaches
+run 121), spread so that every 800 um window of Metal1 to Metal5 reaches
 25%. No layer is over its maximum, and GatPoly already meets its
 minimum. Fill on Metal1 to Metal5 inside the outline must keep the kit's
 spacing to the block's wires, which the abstract covers with obstructions,
@@ -179,7 +186,7 @@ Clocks and timing
 ======================= ============ ============ ==================================
 clock                   period       latency      note
 ======================= ============ ============ ==================================
-core_clk                7.14 ns      2.13 ns      0.93 ns at the fast corner
+core_clk                7.14 ns      2.07 ns      0.93 ns at the fast corner
 ring_clk                25 ns        0.45 ns      asynchronous to core_clk
 ======================= ============ ============ ==================================
 
@@ -228,7 +235,7 @@ scan port and ring port, and the functional budgets on the streams and the
 coefficient port. The top times shift from the block's netlist and
 parasitics under those constraints, or holds the scan ports to these
 budgets, because the models carry no shift arcs. Sign-off timed shift on
-the block at all three corners with no violation (run 50).
+the block at all three corners with no violation (run 121).
 
 Resets and test
 ---------------

@@ -6,12 +6,19 @@ Release 2.1
 
 Release 2.1 of ``dpd_adapt`` has release 2.0's function, floorplan and
 pins, with the registers that hold their value in most cycles moved behind
-clock gates of their own. Its release run (run 56 in runs/, a clean checkout of commit 661fbdd)
-ended SIGNOFF PASS, with the power goal met at 81.77 mW. Two of its own
-layout targets are missed and stand in ``signoff/pending``: the span of the
-accumulator and table clock gates, whose own check fails, and the
-global-route overflow where detailed routing starts. Release 1.1 stays the
-signed-off release while they are open.
+clock gates of their own, and the cells that the flow adds for a lane
+placed inside its tile. Its release run (run 121 in runs/, a clean
+checkout of commit a948a70) ended SIGNOFF PASS, with the power goal met at
+80.68 mW. Two of its own layout targets are missed and stand in
+``signoff/pending``: the span of the accumulator and table clock gates and
+the global-route overflow where detailed routing starts, whose own checks
+fail. Release 1.1 stays the signed-off release while they are open.
+
+Release 2.1's views were first cut from run 56's layout (commit 661fbdd,
+SIGNOFF PASS, with the same two targets missed and 313 gcell edges over
+capacity). They are replaced by run 121's, whose flow keeps the lanes'
+added cells in their tiles (specification, Floorplan), and whose figures
+this section gives.
 
 What changed:
 
@@ -22,15 +29,21 @@ What changed:
   condition, so every word loads in the same cycles as before; the
   top-level testbench passes bit-exact, and the function is release 2.0's.
   Synthesis gives 81,679 cells, since the enable multiplexers go.
-* Power on the workload falls from 95.75 to 81.77 mW. The registers
+* Power on the workload falls from 95.75 to 80.68 mW. The registers
   that the workload clocks while they hold fall from 2,346 (12.6 mW of
-  internal power) to 405 (2.2 mW).
-* The single root buffer that the tree builder puts behind a clock gate of
-  at most eight registers is moved to the centre of those registers and
-  joins the gate's placement group, so that inside a lane's tile it stands
-  beside them. The tree uses buffers of size 4 to 16 only, placement is
-  also routability-driven, and timing repair on the global routes keeps a
-  setup margin of 0.3 ns.
+  internal power) to 405 (2.24 mW).
+* Repair and tree buffers, inverters, delay cells and clock gate copies
+  that serve one lane join its placement group, so they are placed inside
+  its tile; in run 56, 1,800 of them stood along the tile edges. Synthesis
+  buffers are removed before placement and the nets buffered again from
+  the places, and the placer judges congestion with the router's layer
+  adjustments. Global-route overflow where detailed routing starts falls
+  from 313 to 3 gcell edges.
+* Clock tree: the root buffer of a gate of at most eight registers stands
+  at their centre; a chain of two such root buffers is cut to one; the
+  root of a larger gated tree stands beside its gate. The tree uses
+  buffers of size 4 to 16 only, and timing repair on the global routes
+  keeps a setup margin of 0.3 ns.
 * Outline, pins and the views' names are release 1.1's. The timing arcs
   moved (integration notes, Releases).
 
@@ -43,26 +56,27 @@ The release contains:
   functional-mode SDC with ``make views``, and ``flow/eco.tcl`` as the ECO
   stage for changes to this layout;
 * the records of the trials (``runs/release_2_1_trials.rst``) and of the
-  release run (``runs/release_2_1.rst``), and the power breakdown and
+  release runs (``runs/release_2_1.rst``), and the power breakdown and
   held-register reports that ``make signoff`` writes.
 
-Figures of release 2.1 (run 56): setup +0.417 ns at the slow corner, hold
-+0.044 ns at the fast corner, insertion delay 2.34 ns and skew 0.47 ns
-(the project's check; the sign-off command reports 0.463 ns of skew and
-holds it to no limit), static drop 0.44% (VDD) and 0.41% (VSS), 81.77 mW
+Figures of release 2.1 (run 121): setup +0.398 ns at the slow corner,
+hold +0.056 ns at the fast corner, insertion delay 2.22 ns and skew 0.48 ns
+(the project's check; the sign-off command reports 0.394 ns of skew and
+holds it to no limit), static drop 0.37% (VDD) and 0.32% (VSS), 80.68 mW
 on the workload, DRC and LVS clean, 198 update cycles, coverage 99.2% of
 lines and 98.2% of branches, 29 of 30 and 19 of 20 mutants caught, 81,679
-synthesized cells.
+synthesized cells. The release bars (``signoff run --release``) pass.
 
 Known limits added or changed by release 2.1:
 
-* Hold at the fast corner has 44 ps to spare (8 ps in release 2.0, 45 ps
-  in release 1.1).
-* The span of the accumulator and table clock gates (776 and 1,000 um) and the
-  global-route overflow where detailed routing starts (500 gcell edges)
+* Hold at the fast corner has 56 ps to spare (8 ps in release 2.0,
+  45 ps in release 1.1).
+* The span of the accumulator and table clock gates (879 and 804 um) and
+  the global-route overflow where detailed routing starts (3 gcell edges)
   miss release 2.1's own targets of 150 um and none.
-* The static drop is 0.44% (VDD) and 0.41% (VSS), against 0.38% in release 2.0, at the rows
-  outside the lane tiles where the lanes' clock buffers are packed.
+* The static drop is 0.37% (VDD) and 0.32% (VSS), against 0.38% in
+  release 2.0 and 0.079% in release 1.1, in the lane tiles' rows next to
+  the band between them.
 * The surviving mutants are a new draw (testbench README).
 * The other limits of release 2.0 stand.
 
