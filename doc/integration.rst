@@ -143,10 +143,10 @@ The block's grid ends in VDD and VSS pins on TopMetal1, vertical straps
 over the whole core. The top connects them from TopMetal2, which carries no
 shape of the block, so the top's own TopMetal2 straps must keep 5 um from
 each other where one is wider than 5 um and they run side by side for over
-50 um. The block draws 81.77 mW on the workload run at the typical corner
-(91.0 mW in release 1.1). Its own static drop is 0.44% of the supply on VDD and 0.41% on VSS with
-ideal supplies at its pins, so nearly all of the 3% budget is left to the
-top.
+50 um. The block draws 80.68 mW on the workload run at the typical corner
+(91.0 mW in release 1.1). Its own static drop is 0.37% of the supply on
+VDD and 0.32% on VSS with ideal supplies at its pins (run 121), so nearly
+all of the 3% budget is left to the top.
 
 Metal fill and density
 ----------------------
