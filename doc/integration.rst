@@ -113,8 +113,9 @@ What changes for the top from release 1.1 to 2.1:
   latency that the new models give.
 * Release 2.1's views were first cut from run 56's layout (commit
   661fbdd). They are replaced by those of run 121's layout, with the lanes'
-  added cells placed inside their tiles (release notes); neither was
-  signed off, and release 1.1 stays the signed-off release.
+  added cells placed inside their tiles (release notes). Run 121's views
+  are signed off: its sign-off run ended SIGNOFF PASS, with two of the
+  project's own layout targets listed as misses (release notes).
 * Power on the workload falls from 91.04 to 80.68 mW (run 121).
 
 ================================ ============ =========================================

@@ -12,7 +12,9 @@ checkout of commit a948a70) ended SIGNOFF PASS, with the power goal met at
 80.68 mW. Two of its own layout targets are missed and stand in
 ``signoff/pending``: the span of the accumulator and table clock gates and
 the global-route overflow where detailed routing starts, whose own checks
-fail. Release 1.1 stays the signed-off release while they are open.
+fail. Release 2.1 is signed off on run 121's sign-off verdict, with these
+two targets listed as misses; the power goal and the clean route that they
+served are met.
 
 Release 2.1's views were first cut from run 56's layout (commit 661fbdd,
 SIGNOFF PASS, with the same two targets missed and 313 gcell edges over
