@@ -702,34 +702,137 @@ two rounds on extracted wires may move an SRAM's clock earlier, never
 later, since hold into the SRAMs was repaired on the global routes.
 ``ring_clk`` has its own small tree near the south edge.
 
+ECO reserve
+-----------
+
+From release 2.2 the layout carries clusters of spare cells, so that a
+functional change after tape-out can be made in the metal layers alone.
+The mix follows the changes that this design is likely to need: a gated
+or inverted condition in a control path, a rounding or sign fix in a
+datapath bit, a multiplexed source, a longer net, and a few new registers.
+Each cluster holds these 20 spare cells and its tie cells.
+
+====================== ======= ============================================
+cell                   count   use
+====================== ======= ============================================
+``sg13g2_inv_2``       2       inversion, a polarity fix
+``sg13g2_nand2_1``     2       gating a condition
+``sg13g2_nand3_1``     1       three-input condition
+``sg13g2_nor2_1``      2       gating a condition
+``sg13g2_nor3_1``      1       three-input condition
+``sg13g2_a21oi_1``     1       AND-OR, a priority term
+``sg13g2_a22oi_1``     1       AND-OR of two terms, a select
+``sg13g2_o21ai_1``     1       OR-AND
+``sg13g2_xor2_1``      1       sign and rounding logic
+``sg13g2_xnor2_1``     1       sign and rounding logic
+``sg13g2_mux2_1``      2       a new source for a register or output
+``sg13g2_buf_4``       1       driving a longer net
+``sg13g2_sdfrbpq_1``   3       registers, the design's own flop type with
+                               asynchronous reset and a scan input
+``sg13g2_slgcp_1``     1       clock gate for the cluster's flops
+``sg13g2_tielo``       7       tie of every spare input, eight pins each
+``sg13g2_tiehi``       1       a constant one for the change, unloaded
+====================== ======= ============================================
+
+Every input of a spare cell is tied low through one of its cluster's
+``sg13g2_tielo`` cells, each of which drives at most eight pins, the
+library's fanout limit. Every output is left unloaded. A spare flop is
+therefore held in reset with a stopped clock, and no spare cell switches,
+so the reserve draws only leakage.
+
+The clusters stand at the centres of an 11 x 7 grid over the core
+(202 x 212 um cells). A grid point inside a macro's halo, widened by
+25 um for the cluster's own extent, moves to the nearest edge of that
+keep-out that lies in the core and outside every other keep-out, a point
+in the 100 um clock corner is dropped, and so is a point within 80 um of
+one already taken. Each cluster fills whole sites of four rows around its
+point. Its region is the unit with the most registers within 100 um of
+it, with units found by their registers' names as in the floorplan. A
+unit that wins no grid point gets a cluster at its register nearest the
+median of its registers, so every unit's region holds spares: both lane
+tiles, the boundary cell, the basis generator, binning, capture, the
+sequencer and the ring with the register file. The clusters are inserted
+after the chains are stitched on the first global placement, held in place
+through the timing-driven global placement, so that the other cells are
+spread around them, and then released to legalization. A cluster inside a
+lane's tile joins that lane's group first, so that legalization keeps it
+in the tile.
+
+The grid gives 77 clusters on release 2.1's floorplan, that is 1,540 spare
+cells, 1.6% of the 94,996 standard cells placed in release 2.1 (run 121),
+and 616 tie cells, with 34,650 um2 of cell area in all. The reserve is
+meant to cover a change of a few dozen cells at any place, which needs
+spares near every register rather than many of them: on the grid laid over
+release 2.1's layout (run 119), no register lies more than 207 um from a
+spare flop and no cell more than 206 um from a spare logic cell, measured
+as the Manhattan distance between cell centres.
+
+The clock of a spare flop comes from its cluster's clock gate. In a
+metal-only change the gate's ``CLK`` joins the nearest ``core_clk`` tree
+net that drives fewer than eight pins, its ``GATE`` takes the new enable
+or the cluster's ``sg13g2_tiehi``, and its ``GCLK`` drives the flops that
+are used. That adds one pin of 4.6 fF and at most about 250 um of wire to
+one leaf net, which delays that net's registers by a few tens of
+picoseconds, and the change's sign-off measures the skew again. The tree
+built with the layout does not reach the spares, so they cost it nothing.
+
+Spare flops are not on the scan chains, because a flop with a stopped
+clock and tied inputs would only lengthen a chain. A flop that a change
+takes into use is therefore not scanned unless that change also stitches
+it, with ``SCE`` from ``scan_en``, ``SCD`` from a chain's flop and ``Q``
+towards that chain's next flop.
+
+The reserve's power is bounded by 0.40 mW. The spares' own leakage is
+0.4 uW at the power check's typical corner, since no spare input toggles.
+The rest of the bound is for the nets that the spares lengthen: 2% more
+cell area in the same core lengthens the nets by about 1%, and the clock
+buffers, logic and repair buffers drew 37.5 mW in release 2.1 (run 121).
+
+The spares are in the final netlist, the DEF and the GDS, so DRC, LVS and
+the equivalence proof run with them present. ``make check-spares`` reads
+the final layout and reports the count in each region and in all, checks
+that every spare input is on a tie of its own cluster and that no spare
+output has a load, and measures the two distances. The cell table of the
+reserve, which is the starting list of a metal-only change, is written
+from the final layout by ``make spare-table``.
+
 Layout targets
 --------------
 
-Release 2.1 keeps release 2.0's floorplan and pins and must meet every
+Release 2.2 keeps release 2.1's floorplan and pins and must meet every
 limit and goal of the sign-off configuration, and these targets of its
-own, which were set before its first run.
+own, which were set before its first run and are not loosened later.
 
 ============================================ ====================================
 target                                       bar
 ============================================ ====================================
-power on the workload                        below release 1.1's 91.04 mW
-                                             (goal ``power_mw`` at most 91.03)
-synthesized cells                            at most release 1.1's 86,996
+power on the workload                        below release 2.1's 80.68 mW plus
+                                             the reserve's 0.40 mW, 81.08 mW
+                                             (goal ``power_mw`` at most 81.07)
+synthesized cells                            at most release 2.1's 81,679
                                              (goal ``synth_cells``)
 distance of a lane register from its bank    at most 1,000 um
 abstract                                     outline and pins equal to release
                                              1.1's
 insertion delay and skew (own check)         at most 2.7 ns and 0.6 ns
-span of an accumulator or table clock gate   at most 150 um
-global-route overflow at detailed routing    none: no gcell edge over its
-                                             adjusted capacity
+spare cells                                  1% to 2% of the placed cells, at
+                                             least one cluster in each of the
+                                             eight regions
+register to the nearest spare flop           at most 250 um
+cell to the nearest spare logic cell         at most 250 um
+span of an accumulator or table clock gate   at most 150 um (kept from 2.1)
+global-route overflow at detailed routing    none (kept from 2.1)
 ============================================ ====================================
 
-An RTL change that gates registers may add cells beyond 86,996 only up to a
+A fix in the RTL of release 2.2 may add cells beyond 81,679 only up to a
 count that is written here, with its reason, before its first run.
 
-The gating of held registers (Clocks and resets, Clock gating of held
-registers) is such a change, and its count is 87,200.
+Release 2.1 was held to the same floorplan, cell, lane, abstract and clock
+targets, with power below release 1.1's 91.04 mW and at most 86,996
+synthesized cells, raised to 87,200 for the gating of held registers
+(Clocks and resets, Clock gating of held registers). It missed the span
+and route overflow targets, which stay in the sign-off configuration's
+pending list with their best figures.
 
 Scan
 ----

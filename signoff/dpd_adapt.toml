@@ -159,13 +159,13 @@ built = "build/flow/views/dpd_adapt_slow.lib"
 committed = "views/dpd_adapt_fast.lib"
 built = "build/flow/views/dpd_adapt_fast.lib"
 
-# own targets of releases 2.0 and 2.1, kept for 2.1 before its first run (specification, Layout targets):
-# power below release 1.1's 91.04 mW (run 13) on the same workload, and no more synthesized cells than
-# release 1.1's 86,996
+# own targets of release 2.2, set before its first run (specification, Layout targets): power below
+# release 2.1's 80.68 mW (run 121) plus the ECO reserve's bound of 0.40 mW, and no more synthesized cells
+# than release 2.1's 81,679
 [[goal]]
 figure = "power_mw"
-max = 91.03
+max = 81.07
 
 [[goal]]
 figure = "synth_cells"
-max = 86996
+max = 81679
