@@ -16,7 +16,7 @@ proc input_loads {net} {
 
 set gates {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $clock_gate_cell} {
+    if {[[$inst getMaster] getName] eq $clock_gate_cell && [[$inst findITerm GCLK] getNet] ne "NULL"} {
         lappend gates $inst
     }
 }

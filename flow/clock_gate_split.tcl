@@ -23,6 +23,9 @@ foreach gate [$block getInsts] {
         continue
     }
     set gated_net [[$gate findITerm GCLK] getNet]
+    if {$gated_net eq "NULL"} {
+        continue
+    }
     set sinks {}
     foreach iterm [$gated_net getITerms] {
         if {[$iterm isInputSignal]} {

@@ -21,9 +21,24 @@ foreach {layer adjustment} $layer_adjustments {
 # first placement, which only orders the chains
 global_placement -density $place_density
 source flow/scan_stitch.tcl
+source flow/spare_cells.tcl
 
-# placement with the chains
+# placement with the chains, around the spare clusters, which then join their lane's group where they lie in a tile
 global_placement -density $place_density -timing_driven -skip_initial_place {*}$place_options
+set joined 0
+foreach inst $spare_instances {
+    $inst setPlacementStatus PLACED
+    lassign [$inst getLocation] x y
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                [lindex [$region getGroups] 0] addInst $inst
+                incr joined
+            }
+        }
+    }
+}
+puts "spare cells: $joined joined their lane's group"
 estimate_parasitics -placement
 buffer_ports
 repair_design

@@ -135,6 +135,28 @@ set ring_chains 1
 set place_density 0.62
 set place_options -routability_driven
 
+# ECO reserve: a cluster of spare cells at the centre of each cell of an 11 x 7 grid over the core, moved out of
+# the macros' keep-outs, with a cluster for any unit that wins no grid point
+set spare_columns 11
+set spare_rows 7
+set spare_keepout_margin 25.0
+set spare_min_distance 80.0
+set spare_region_radius 100.0
+set spare_cluster_rows 4
+set spare_tie_fanout 8
+set spare_mix {
+    {inv0 sg13g2_inv_2} {inv1 sg13g2_inv_2}
+    {nand2_0 sg13g2_nand2_1} {nand2_1 sg13g2_nand2_1} {nand3 sg13g2_nand3_1}
+    {nor2_0 sg13g2_nor2_1} {nor2_1 sg13g2_nor2_1} {nor3 sg13g2_nor3_1}
+    {aoi21 sg13g2_a21oi_1} {aoi22 sg13g2_a22oi_1} {oai21 sg13g2_o21ai_1}
+    {xor sg13g2_xor2_1} {xnor sg13g2_xnor2_1}
+    {mux0 sg13g2_mux2_1} {mux1 sg13g2_mux2_1} {buf sg13g2_buf_4}
+    {flop0 sg13g2_sdfrbpq_1} {flop1 sg13g2_sdfrbpq_1} {flop2 sg13g2_sdfrbpq_1}
+    {gate sg13g2_slgcp_1}
+}
+set spare_ties_low [lmap index {0 1 2 3 4 5 6} { list tielo$index sg13g2_tielo }]
+set spare_tie_high {tiehi sg13g2_tiehi}
+
 # clock tree
 set trunk_cell sg13g2_buf_16
 set trunk_spacing 400.0

@@ -331,9 +331,14 @@ for {set chain 0} {$chain < $core_chains + $ring_chains} {incr chain} {
     }
     dict lappend lengths $expected_clock $length
 }
+# spare flops of the ECO reserve stay off the chains
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $scan_masters && ![dict exists $stitched $inst]} {
+    set spare [string match spare_* [$inst getName]]
+    if {[[$inst getMaster] getName] in $scan_masters && ![dict exists $stitched $inst] && !$spare} {
         fail "scan flop [$inst getName] is on no chain"
+    }
+    if {$spare && [dict exists $stitched $inst]} {
+        fail "spare flop [$inst getName] is on chain [dict get $stitched $inst]"
     }
     if {[dict exists $scan_twins [[$inst getMaster] getName]]} {
         fail "flop [$inst getName] has no scan input"
