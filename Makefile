@@ -246,23 +246,26 @@ check-density: $(FINAL_GDS)
 check-density-selftest: $(FINAL_GDS)
 	$(LAYOUT_PYTHON) scripts/layout_density.py --selftest --gds $(FINAL_GDS) --top $(DESIGN) --work build/density
 
-# hand-off views: abstract, timing models at both corners, netlist, parasitics, constraints and GDS
+# hand-off views: abstract, timing models of both modes at both corners, netlist, parasitics, constraints and GDS
 # the models are written without the SDC's driving cell, which would be counted into every arc
 VIEWS = $(BUILD)/views
 
 views: $(VIEWS)/$(DESIGN).lef
 
-$(VIEWS)/views.sha256: $(FINAL_DEF) $(FINAL_GDS) flow/setup.tcl flow/views.tcl scripts/finish_view.py constraints/func.sdc tools/flow.mk FORCE
+$(VIEWS)/views.sha256: $(FINAL_DEF) $(FINAL_GDS) flow/setup.tcl flow/views.tcl scripts/finish_view.py constraints/func.sdc constraints/shift.sdc tools/flow.mk FORCE
 	$(call stamp,$(PNR))
 
 $(VIEWS)/$(DESIGN).lef: $(VIEWS)/views.sha256
 	grep -v "^set_driving_cell" constraints/func.sdc > $(VIEWS)/undriven.sdc
-	for view in lef slow fast; do \
+	grep -v "^set_driving_cell" constraints/shift.sdc > $(VIEWS)/undriven_shift.sdc
+	for view in lef slow fast shift_slow shift_fast; do \
 		VIEW=$$view $(PNR) -log $(VIEWS)/$$view.log flow/views.tcl > /dev/null || { tail -30 $(VIEWS)/$$view.log; exit 1; }; \
 	done
 	python3 scripts/finish_view.py --target views --view $(VIEWS)/$(DESIGN).lef
 	python3 scripts/finish_view.py --target views --view $(VIEWS)/$(DESIGN)_slow.lib --lef $(VIEWS)/$(DESIGN).lef --corner slow_1p08V_125C
 	python3 scripts/finish_view.py --target views --view $(VIEWS)/$(DESIGN)_fast.lib --lef $(VIEWS)/$(DESIGN).lef --corner fast_1p32V_m40C
+	python3 scripts/finish_view.py --target views --view $(VIEWS)/$(DESIGN)_shift_slow.lib --lef $(VIEWS)/$(DESIGN).lef --corner slow_1p08V_125C
+	python3 scripts/finish_view.py --target views --view $(VIEWS)/$(DESIGN)_shift_fast.lib --lef $(VIEWS)/$(DESIGN).lef --corner fast_1p32V_m40C
 	cp $(BUILD)/6_final.v $(VIEWS)/$(DESIGN).v
 	cp $(BUILD)/6_final.spef $(VIEWS)/$(DESIGN).spef
 	cp $(BUILD)/6_final.sdc $(VIEWS)/$(DESIGN).sdc
@@ -284,7 +287,8 @@ check-drop-in-selftest: $(REFERENCE_LEF)
 	python3 scripts/check_drop_in.py --selftest $(REFERENCE_LEF)
 
 # the abstract and timing models as released, compared with the built ones by sign-off
-RELEASED_VIEWS = views/$(DESIGN).lef views/$(DESIGN)_slow.lib views/$(DESIGN)_fast.lib
+RELEASED_VIEWS = views/$(DESIGN).lef views/$(DESIGN)_slow.lib views/$(DESIGN)_fast.lib \
+	views/$(DESIGN)_shift_slow.lib views/$(DESIGN)_shift_fast.lib
 
 release-views: $(VIEWS)/$(DESIGN).lef
 	@mkdir -p views
