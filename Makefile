@@ -128,6 +128,27 @@ check-spans: $(FINAL_DEF)
 check-spans-selftest:
 	python3 scripts/clock_gate_span.py --selftest
 
+# ECO reserve: spare clusters against the specification's share, reach, tie and region rules, and their table
+SPARE_SHARE_MIN = 1
+SPARE_SHARE_MAX = 2
+SPARE_FLOP_REACH = 250
+SPARE_LOGIC_REACH = 250
+SPARE_REGION_RADIUS = 100
+SPARE_TIE_FANOUT = 8
+SPARE_LEF = $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAMS:%=$(SRAM_KIT)/lef/%.lef)
+.PHONY: check-spares check-spares-selftest spare-table
+
+check-spares: $(FINAL_DEF)
+	python3 scripts/check_spares.py $(FINAL_DEF) $(BUILD)/spares.txt --share $(SPARE_SHARE_MIN) $(SPARE_SHARE_MAX) \
+		--flop-reach $(SPARE_FLOP_REACH) --logic-reach $(SPARE_LOGIC_REACH) --radius $(SPARE_REGION_RADIUS) \
+		--tie-fanout $(SPARE_TIE_FANOUT) --lef $(SPARE_LEF)
+
+check-spares-selftest:
+	python3 scripts/check_spares.py --selftest --lef $(PLATFORM)/lef/sg13g2_stdcell.lef
+
+spare-table: $(FINAL_DEF)
+	python3 scripts/spare_table.py $(FINAL_DEF) runs/spare_cells.csv --radius $(SPARE_REGION_RADIUS) --lef $(SPARE_LEF)
+
 # gcell edges over their adjusted capacity where detailed routing starts, against none
 .PHONY: check-route-overflow check-route-overflow-selftest
 
@@ -141,7 +162,7 @@ early: $(PLACE_DEF)
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACE_DEF)
 
 flow-ci: place equiv flow-check check-floorplan check-floorplan-selftest check-lanes-placed check-lanes-selftest \
-	check-spans-selftest check-route-overflow-selftest early
+	check-spans-selftest check-route-overflow-selftest check-spares-selftest own-checks-selftest early
 
 # the test command of CI: function checks of sign-off, the unit testbenches, then the flow through placement
 bench:
@@ -331,15 +352,31 @@ power-breakdown-selftest:
 
 # the whole sign-off from a clean checkout: layout to GDS and views, the sign-off command, then the
 # project's own checks (floorplan and scan, clock tree, four-state and scan shift simulations, density, unit testbenches,
-# lane placement, drop-in and the power breakdown)
+# lane placement, spans, spare cells, drop-in and the power breakdown)
 OWN_CHECKS = check-floorplan check-floorplan-selftest check-clock-tree check-clock-tree-selftest \
 	sim4 sim4-netlist sim4-netlist-selftest scan-sim scan-sim-selftest equiv equiv-selftest \
 	check-density check-density-selftest unit unit-selftest \
 	check-lanes check-lanes-selftest check-spans check-spans-selftest check-route-overflow check-route-overflow-selftest \
-	check-drop-in check-drop-in-selftest power-breakdown power-breakdown-selftest held-registers held-registers-selftest
+	check-spares check-spares-selftest check-drop-in check-drop-in-selftest \
+	power-breakdown power-breakdown-selftest held-registers held-registers-selftest own-checks-selftest
+OWN_CHECKS_BUILD = build/own_checks
+.PHONY: own-checks own-checks-selftest
+
+# each own check in a make call of its own, with its output and exit status kept for the summary, which
+# fails on any failure that signoff/pending does not list
+own-checks:
+	@test -n "$(OWN_CHECKS_BUILD)" && mkdir -p $(OWN_CHECKS_BUILD) && rm -f $(OWN_CHECKS_BUILD)/*.log $(OWN_CHECKS_BUILD)/*.status
+	@for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check > $(OWN_CHECKS_BUILD)/$$check.log 2>&1; \
+		echo $$? > $(OWN_CHECKS_BUILD)/$$check.status; \
+	done
+	python3 scripts/own_checks.py --logs $(OWN_CHECKS_BUILD) --pending signoff/pending $(OWN_CHECKS)
+
+own-checks-selftest:
+	python3 scripts/own_checks.py --selftest
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 signoff: gds views
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS); status=$$?; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) own-checks || status=1; \
 	exit $$status

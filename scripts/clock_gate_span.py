@@ -86,7 +86,7 @@ def gate_spans(places, masters, pins, units_per_micron):
 
     registers_of = {}
     for instance, master in masters.items():
-        if not GATE_MASTERS.match(master):
+        if not GATE_MASTERS.match(master) or instance.startswith("spare_"):
             continue
         gate = re.sub(r"_copy\d+$", "", instance)
         found = registers_of.setdefault(gate, [])
@@ -149,7 +149,7 @@ def report(path, limit, out):
         entries = sorted(grouped[name])
         if not entries:
             if name in ARRAY_GROUPS:
-                failures.append(f"no {name} found")
+                raise SpanError(f"no {name} found")
             continue
         median = statistics.median(span for span, _, _ in entries)
         widest = entries[-1]
@@ -172,8 +172,9 @@ def report(path, limit, out):
 SELFTEST_DEF = """VERSION 5.8 ;
 DESIGN t ;
 UNITS DISTANCE MICRONS 1000 ;
-COMPONENTS 5 ;
+COMPONENTS 7 ;
     - g_lane\\[0\\].u_lane.u_inner.g_column\\[1\\].u_real_gate.u_cell sg13g2_slgcp_1 + PLACED ( 0 0 ) N ;
+    - spare_00_gate sg13g2_slgcp_1 + PLACED ( 90000 90000 ) N ;
     - u_boundary.g_entry\\[1\\].u_param_gate.u_cell sg13g2_slgcp_1 + PLACED ( 0 0 ) N ;
     - clkbuf_1 sg13g2_buf_4 + PLACED ( 0 0 ) N ;
     - a sg13g2_sdfrbpq_1 + PLACED ( 0 0 ) N ;
@@ -194,14 +195,18 @@ def selftest():
         good = os.path.join(folder, "good.def")
         wide = os.path.join(folder, "wide.def")
         cut = os.path.join(folder, "cut.def")
+        tableless = os.path.join(folder, "tableless.def")
         with open(good, "w") as handle:
             handle.write(SELFTEST_DEF.replace("{far}", "20000"))
         with open(wide, "w") as handle:
             handle.write(SELFTEST_DEF.replace("{far}", "200000"))
+        with open(tableless, "w") as handle:
+            handle.write(SELFTEST_DEF.replace("{far}", "20000").replace("u_boundary.g_entry", "u_other.g_entry"))
         with open(cut, "w") as handle:
             handle.write(SELFTEST_DEF.replace("{far}", "20000").split("NETS 3")[0])
         cases = [("good layout", good, True), ("a word spread over 210 um", wide, False),
-                 ("a layout without nets", cut, False), ("a missing layout", os.path.join(folder, "none.def"), False)]
+                 ("a layout without boundary tables", tableless, False), ("a layout without nets", cut, False),
+                 ("a missing layout", os.path.join(folder, "none.def"), False)]
         failed = 0
         for name, path, expected in cases:
             try:

@@ -62,7 +62,7 @@ def held(pins, power, frequency, clocked, toggling):
     words = defaultdict(lambda: [0, 0.0])
     registers = 0
     for instance, (cell, internal) in power.items():
-        if not REGISTER_CELL.match(cell):
+        if not REGISTER_CELL.match(cell) or instance.startswith("spare_"):
             continue
         registers += 1
         activity = pins.get(instance)
@@ -94,6 +94,7 @@ def selftest():
             file.write("\t".join(COLUMNS) + "\n")
             file.write("u_a.word_q\\[0\\]$_DFF_P_\tsg13g2_sdfrbpq_1\t5e-06\t0\t0\t5e-06\n")
             file.write("u_a.count_q\\[0\\]$_DFF_P_\tsg13g2_sdfrbpq_1\t6e-06\t0\t0\t6e-06\n")
+            file.write("spare_00_flop0\tsg13g2_sdfrbpq_1\t1e-09\t0\t0\t1e-09\n")
         lines = ['set "::so::activity(u_a.word_q\\[0\\]\\$_DFF_P_.CLK)" {2.8e+08 0.5}',
                  'set "::so::activity(u_a.word_q\\[0\\]\\$_DFF_P_.Q)" {1e+05 0.5}',
                  'set "::so::activity(u_a.count_q\\[0\\]\\$_DFF_P_.CLK)" {2.8e+08 0.5}',

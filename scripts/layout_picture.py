@@ -22,6 +22,7 @@ NEUTRAL = "#c4c4c4"
 INK = "#202020"
 CLOCK = "#000000"
 TREE = "#505050"
+SPARE = "#5c3300"
 
 SRAMS = [
     (r"g_lane\[(\d+)\]\.u_lane\.u_bank\.u_macro", "lane {} bank"),
@@ -41,6 +42,7 @@ PIN_GROUPS = [
     ("core_clk", r"core_clk$"),
 ]
 
+SPARE_CELL = re.compile(r"spare_(\d+)_")
 FLOW_ADDED = re.compile(r"(rebuffer|fanout|hold|input|output|load_slew|max_cap|core_clk_trunk)\d+|clkbuf_.+")
 BUFFER = re.compile(r"sg13g2_(buf|inv)_")
 SCAN_AND_CLOCK_PINS = {"SCD", "SCE", "CLK", "RESET_B", "GATE"}
@@ -150,9 +152,11 @@ for net, connections in nets.items():
     for inst, pin in connections:
         pin_nets[inst][pin] = net
 
-# units by name
+# units by name, with the spare cells left out
 units = {}
 for inst in components:
+    if SPARE_CELL.match(inst):
+        continue
     for index, (label, color, prefixes) in enumerate(UNITS):
         if any(inst.startswith(prefix + ".") for prefix in prefixes):
             units[inst] = index
@@ -164,7 +168,8 @@ for index, (label, color, prefixes) in enumerate(UNITS):
 # neighbours on the signal nets already have, spreading out from the registers
 neighbours = defaultdict(set)
 for net, connections in nets.items():
-    members = [inst for inst, pin in connections if inst != "PIN" and pin not in SCAN_AND_CLOCK_PINS]
+    members = [inst for inst, pin in connections
+               if inst != "PIN" and pin not in SCAN_AND_CLOCK_PINS and not SPARE_CELL.match(inst)]
     if len(members) <= 16:
         for inst in members:
             neighbours[inst].update(members)
@@ -216,7 +221,13 @@ for net in trunk + branches:
 # picture frame in micrometres, with room for pin labels around the die and the legend below it
 margin_px = 38
 top_px = 22
-legend_rows = 5 if arguments.mark else 4
+spare_clusters = defaultdict(list)
+for inst, (master, x, y, orientation) in components.items():
+    spare = SPARE_CELL.match(inst)
+    if spare:
+        width, height = sizes.get(master, (0.0, 0.0))
+        spare_clusters[spare.group(1)].append((x + width / 2, y + height / 2))
+legend_rows = 5 if arguments.mark or spare_clusters else 4
 row_px = 22
 um_per_px = die.width() / (arguments.width - 2 * margin_px)
 height_px = int(math.ceil(die.height() / um_per_px + top_px + margin_px + legend_rows * row_px + 6))
@@ -275,7 +286,7 @@ for inst, (master, x, y, orientation) in components.items():
     box = db.DBox(x, y, x + width, y + height)
     if master in blocks:
         srams.append((inst, box))
-    elif master.startswith("sg13g2_fill") or master.startswith("sg13g2_decap"):
+    elif master.startswith("sg13g2_fill") or master.startswith("sg13g2_decap") or SPARE_CELL.match(inst):
         continue
     elif FLOW_ADDED.fullmatch(inst) or master.startswith("sg13g2_tie") or inst not in units:
         top.shapes(neutral_layer).insert(box)
@@ -361,6 +372,12 @@ for label, locations in groups.items():
         left = min(location.x for location in locations)
         write(label_layer, label, left - gap, die.top + 3 * um_per_px, right=True)
 
+# spare clusters as small dark squares
+spare_layer = layer(SPARE)
+for number, centres in spare_clusters.items():
+    centre = db.DPoint(sum(x for x, y in centres) / len(centres), sum(y for x, y in centres) / len(centres))
+    top.shapes(spare_layer).insert(db.DBox(centre, centre).enlarged(3 * um_per_px, 3 * um_per_px))
+
 # marked cells, such as an ECO's, as squares framed in a colour of their own
 marked = []
 if arguments.mark:
@@ -380,6 +397,8 @@ column = die.width() / 3
 legend = [(index, label, None) for index, (label, color, prefixes) in zip(unit_layers, UNITS)]
 legend += [(neutral_layer, "other cells", None), (sram_layer, "SRAM", None),
            (trunk_layer, "clock trunk", 3), (branch_layer, "clock tree", 1)]
+if spare_clusters:
+    legend.append((spare_layer, "spare cells", None))
 if marked:
     legend.append((mark_layer, arguments.mark_label, None))
 for number, (index, label, width_px) in enumerate(legend):
@@ -408,4 +427,5 @@ view.save_image_with_options(arguments.out, arguments.width, height_px, 0, 2, 0,
 if not os.path.isfile(arguments.out):
     fail(f"{arguments.out} was not written")
 print(f"layout picture: {len(srams)} SRAMs, {coloured} cells in {len(UNITS)} units, {len(trunk_buffers)} trunk buffers, "
-      f"{len(branches)} tree nets, {len(pins)} pins, {len(marked)} marked cells, {arguments.width} x {height_px} px")
+      f"{len(branches)} tree nets, {len(pins)} pins, {len(spare_clusters)} spare clusters, {len(marked)} marked cells, "
+      f"{arguments.width} x {height_px} px")

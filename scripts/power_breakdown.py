@@ -24,6 +24,7 @@ REPORT_TOLERANCE = 0.001
 SYNTHESIS_NAME = re.compile(r"_\d+_$|.*\.")
 REMAP_NAME = re.compile(r"remap\d+$")
 SCAN_OUT_GATE = re.compile(r"scan_out_gate_\d+$")
+SPARE = "spare_"
 GROUP = re.compile(r'\s*(cell|pin|bus|ff|latch|test_cell|statetable|pg_pin|bundle)\s*\(\s*"?([^")]*?)"?\s*\)\s*\{')
 ATTRIBUTE = re.compile(r'\s*(direction|function|clock|clock_gating_integrated_cell)\s*:\s*"?([^";]*?)"?\s*;')
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
@@ -379,6 +380,10 @@ class Breakdown:
         self.other = Counter()
         for name, kind in self.kind.items():
             master = self.components[name]
+            if name.startswith(SPARE):
+                self.share[name] = "other"
+                self.other["spare cells"] += 1
+                continue
             if kind == "sram":
                 share = "SRAMs"
             elif kind == "clock gate":
@@ -406,7 +411,10 @@ class Breakdown:
 
     def assign_units(self):
         self.unit = {}
-        registers = [name for name, kind in self.kind.items() if kind in ("register", "sram")]
+        for name in self.kind:
+            if name.startswith(SPARE):
+                self.unit[name] = "spare cells"
+        registers = [name for name, kind in self.kind.items() if kind in ("register", "sram") and name not in self.unit]
         for name in registers:
             self.unit[name] = unit_of_name(name) or "shared"
 
@@ -430,7 +438,7 @@ class Breakdown:
             return counts
 
         for name, kind in self.kind.items():
-            if name in self.clock_cells or kind == "clock gate":
+            if (name in self.clock_cells or kind == "clock gate") and name not in self.unit:
                 self.unit[name] = dominant(clocked_by(name), "clock trunk")
 
         # unnamed cells go with the unit that owns more than half of the registers whose data, scan,
@@ -512,7 +520,7 @@ def unit_order(units):
         lane = re.match(r"g_lane\[(\d+)\]", unit)
         if lane:
             return (0, int(lane.group(1)), unit)
-        if unit in ("clock trunk", "shared"):
+        if unit in ("clock trunk", "shared", "spare cells"):
             return (2, 0, unit)
         return (1, 0, unit)
     return sorted(units, key=key)
@@ -529,7 +537,8 @@ def share_lines(breakdown, label):
         lines.append(f"{'report.json power_mw':28s} {'':7s} {breakdown.reported:9.3f}")
     lines.append("")
     lines.append("other: " + ", ".join(f"{count} {kind}" for kind, count in sorted(breakdown.other.items())))
-    stray = len([name for name, kind in breakdown.kind.items() if kind == "register" and name not in breakdown.clock_root])
+    stray = len([name for name, kind in breakdown.kind.items()
+                 if kind == "register" and name not in breakdown.clock_root and not name.startswith(SPARE)])
     lines.append(f"clock ports: {' '.join(sorted(breakdown.clock_ports))}; registers on no clock port: {stray}")
     lines.append(f"cells whose outputs reach no register (unit shared): {breakdown.unassigned}")
     return lines
@@ -619,7 +628,8 @@ SELFTEST_COMPONENTS = (
     ("clkbuf_0_core_clk", "sg13g2_buf_4"), ("u_sequencer.u_run_gate.u_cell", "sg13g2_slgcp_1"),
     ("u_sequencer.state_q$_DFF_P_", "sg13g2_dfrbpq_1"), ("u_capture.count_q$_DFF_P_", "sg13g2_dfrbpq_1"),
     ("_000001_", "sg13g2_nand2_1"), ("rebuffer1", "sg13g2_buf_1"), ("_000002_", "sg13g2_tiehi"),
-    ("FILLER_0_0", "sg13g2_fill_1"))
+    ("FILLER_0_0", "sg13g2_fill_1"), ("spare_00_flop0", "sg13g2_sdfrbpq_1"), ("spare_00_gate", "sg13g2_slgcp_1"),
+    ("spare_00_tielo0", "sg13g2_tielo"))
 SELFTEST_PORTS = (("core_clk", "INPUT"), ("core_rst_n", "INPUT"), ("run", "INPUT"))
 SELFTEST_NETS = (
     ("core_clk", "( PIN core_clk ) ( clkbuf_0_core_clk A )"),
@@ -630,16 +640,19 @@ SELFTEST_NETS = (
     ("state", "( u_sequencer.state_q$_DFF_P_ Q ) ( _000001_ B )"),
     ("next", "( _000001_ Y ) ( rebuffer1 A )"),
     ("next_buffered", "( rebuffer1 X ) ( u_capture.count_q$_DFF_P_ D )"),
-    ("one", "( _000002_ L_HI ) ( u_sequencer.state_q$_DFF_P_ D )"))
+    ("one", "( _000002_ L_HI ) ( u_sequencer.state_q$_DFF_P_ D )"),
+    ("spare_00_low0", "( spare_00_tielo0 L_LO ) ( spare_00_flop0 CLK ) ( spare_00_flop0 D ) ( spare_00_gate CLK )"
+                      " ( spare_00_gate GATE )"))
 SELFTEST_POWER = {"clkbuf_0_core_clk": 2e-4, "u_sequencer.u_run_gate.u_cell": 1e-4, "u_sequencer.state_q$_DFF_P_": 3e-4,
                   "u_capture.count_q$_DFF_P_": 4e-4, "_000001_": 5e-5, "rebuffer1": 2e-5, "_000002_": 1e-8,
-                  "FILLER_0_0": 0.0}
+                  "FILLER_0_0": 0.0, "spare_00_flop0": 1e-7, "spare_00_gate": 1e-7, "spare_00_tielo0": 1e-8}
 SELFTEST_EXPECTED = {"clkbuf_0_core_clk": ("clock buffers", "clock trunk"),
                      "u_sequencer.u_run_gate.u_cell": ("clock gates", "u_capture"),
                      "u_sequencer.state_q$_DFF_P_": ("flops on an ungated clock", "u_sequencer"),
                      "u_capture.count_q$_DFF_P_": ("flops behind a gate", "u_capture"),
                      "_000001_": ("logic", "u_capture"), "rebuffer1": ("repair buffers", "u_capture"),
-                     "_000002_": ("other", "u_sequencer")}
+                     "_000002_": ("other", "u_sequencer"),
+                     "spare_00_flop0": ("other", "spare cells"), "spare_00_gate": ("other", "spare cells")}
 
 
 def selftest_def(components=SELFTEST_COMPONENTS):
