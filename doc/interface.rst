@@ -218,4 +218,21 @@ halt during an update                           the engine holds, ring reads of 
                                                 results unchanged
 register write during a block                   takes effect at the next start (CONTROL[0] at once)
 two requests to the node at once                the second is answered busy
+abort during capture or binning                 the bank words are unchanged, and the bins hold a
+                                                whole number of the block's pairs taken in order
+abort during the prologue or an update          every bank word holds a value that it had during the
+                                                block (words are not restored), the bins hold all of
+                                                the block's pairs
+abort during the coefficient write-out          no further index is sent, done stays clear, BLOCKS is
+                                                unchanged, and the banks hold the block's final
+                                                factor and weights
+abort when the start saw CONTROL[1] set         the block ends as one without the bit does, and no
+                                                index is sent
+missing valid when the start saw CONTROL[1] set capture_error as without the bit, no index is sent,
+                                                and done, BLOCKS, the bins and the factor are
+                                                unchanged, so the next start continues from the
+                                                factor
+ring reset alone while CONTROL[1] is set        every register keeps its value, a block whose start
+                                                saw the bit runs on and ends done without sending,
+                                                and the next start copies CONTROL[1] as usual
 =============================================== =====================================================

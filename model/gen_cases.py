@@ -519,13 +519,53 @@ def make_capture():
     return case
 
 
+def make_hold_events():
+    # blocks started with CONTROL[1] set that meet a ring reset, capture errors and aborts, and one
+    # block without the bit that is aborted in its write-out
+    case = Case("hold_events")
+    stream = Stream(1010)
+    engine = dpd_model.Engine()
+    blocks = [stream.gaussian() for _ in range(4)]
+    for block in blocks:
+        case.add_block(*block)
+
+    # held block from a fresh factor with a ring reset in its updates, then two capture errors that
+    # change nothing, then a held block from that factor aborted in its write-out
+    for number in range(2):
+        engine.bin_block(*blocks[number])
+        engine.adapt_block(*blocks[number], LAMBDA, D_INIT, number == 0, hold_coefficients=True)
+        assert engine.sent_coefficients == []
+        case.check_coefficients(engine)
+        case.check_bins(engine)
+        case.check_banks(engine)
+
+    # the next block, without the bit, initializes the factor after the abort and is aborted in its write-out
+    engine.bin_block(*blocks[2])
+    engine.adapt_block(*blocks[2], LAMBDA, D_INIT, True)
+    case.check_coefficients(engine)
+    case.check_bins(engine)
+    case.check_banks(engine)
+
+    # held blocks of the last stimulus aborted in the prologue and in the updates, each binned whole
+    reference, observation = blocks[3]
+    engine.bin_block(reference, observation)
+    case.check_bins(engine)
+    write_bank_histories("hold_events", bank_histories(engine, reference, observation, LAMBDA, D_INIT, True))
+    engine.bin_block(reference, observation)
+    case.check_bins(engine)
+
+    # the same stimulus aborted in mid-binning
+    write_hex("hold_events_steps.hex", 72, [(index << 64) | word for index, word in binning_steps(engine, reference, observation)])
+    return case
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     for old in CASES.glob("*.hex"):
         if old.read_text().startswith(NOTICE):
             old.unlink()
     makers = [make_workload, make_borrow, make_busy, make_halt, make_reset_core,
-              make_reset_ring, make_bins, make_bin_limit, make_capture]
+              make_reset_ring, make_bins, make_bin_limit, make_capture, make_hold_events]
     for maker in makers:
         maker().write()
     return 0

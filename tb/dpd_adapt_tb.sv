@@ -44,7 +44,7 @@ module dpd_adapt_tb;
   localparam int WORDS = 171;
   localparam int BINS = 64;
   localparam int MAX_BLOCKS = 4;
-  localparam int MAX_CHECKPOINTS = 4;
+  localparam int MAX_CHECKPOINTS = 5;
   localparam int RESET_RING_CYCLES = 8;
   localparam int FIRST_COEFFICIENT = 50916;
   localparam int PHASE_MARGIN = 12;
@@ -528,12 +528,12 @@ module dpd_adapt_tb;
     if (name != "ring" && name != "reset_both" && name != "capture" && name != "bins" && name != "bin_limit") begin
       $readmemh({prefix, "_coefficients.hex"}, expected_coefficients);
     end
-    if (name == "workload" || name == "borrow" || name == "busy" || name == "halt") begin
+    if (name == "workload" || name == "borrow" || name == "busy" || name == "halt" || name == "hold_events") begin
       $readmemh($sformatf("%s_banks%0d.hex", prefix, lanes), expected_banks);
     end
     if (name == "borrow") $readmemh({prefix, "_bin_history.hex"}, bin_history);
-    if (name == "bins") $readmemh({prefix, "_steps.hex"}, bin_steps);
-    if (name == "borrow" || name == "halt") $readmemh($sformatf("%s_bank_history%0d.hex", prefix, lanes), bank_history);
+    if (name == "bins" || name == "hold_events") $readmemh({prefix, "_steps.hex"}, bin_steps);
+    if (name == "borrow" || name == "halt" || name == "hold_events") $readmemh($sformatf("%s_bank_history%0d.hex", prefix, lanes), bank_history);
   endtask
 
   function automatic logic [47:0] expected_bank(int checkpoint, int lane, int word);
@@ -2213,6 +2213,291 @@ module dpd_adapt_tb;
     check_register(CONTROL, 32'h0, '1);
   endtask
 
+  // cycle of coefficient 0 after reference word 0 without a stall. The prologue's pass and the 251 updates
+  // scale with the update length, so the figure at LANES = 2 is moved by 252 cycles per update cycle.
+  function automatic longint coefficient_start(int delay);
+    int update;
+    update = lanes == 1 ? 368 : lanes == 3 ? 142 : 198;
+    return FIRST_COEFFICIENT + delay + 252 * (update - 198);
+  endfunction
+
+  // a command write aimed to act at a core cycle; landed is the cycle that the start latency gives it
+  task automatic command_at(input longint cycle, input realtime latency, input logic [31:0] value, output longint landed);
+    realtime target;
+    packet_t packet;
+    int unsigned id;
+    longint request_slot;
+    longint answer_slot;
+    logic [2:0] response;
+    logic [31:0] data;
+    target = core_period / 2.0 + real'(cycle - 1) * core_period - latency;
+    while ($realtime + ring_period * 1.5 < target) @(posedge ring_clk);
+    packet = '{WRITE, {NODE, COMMAND}, value};
+    send(packet, 1'b1, id);
+    wait_sent(id, request_slot);
+    landed = longint'((ring_edge_time[request_slot] + latency - core_period / 2.0) / core_period) + 1;
+    wait_response(packet.addr, 300, response, data, answer_slot);
+    if (response !== OK) fail($sformatf("command %h aimed at cycle %0d answered %b", value, cycle, response));
+  endtask
+
+  task automatic wait_block_end(output logic [31:0] status);
+    longint deadline;
+    deadline = core_cycle + 2 * coefficient_start(255);
+    do begin
+      repeat (2000) @(negedge core_clk);
+      read_status(status);
+    end while (status[2:0] != 3'd0 && core_cycle < deadline);
+    if (status[2:0] != 3'd0) fail($sformatf("block still in phase %0d", status[2:0]));
+  endtask
+
+  task automatic check_aborted(string what);
+    logic [31:0] status;
+    read_status(status);
+    if (status !== 32'h300) fail($sformatf("%s: status %h, expected 300", what, status));
+    expect_no_coefficients(what);
+    write_register(COMMAND, CLEAR_STATUS);
+  endtask
+
+  // BLOCKS against the count so far, which then follows the register so that one miss is reported once
+  task automatic expect_blocks(inout logic [31:0] blocks, input string what);
+    logic [31:0] data;
+    read_register(BLOCKS, data);
+    if (data !== blocks) fail($sformatf("%s: BLOCKS reads %0d, expected %0d", what, data, blocks));
+    blocks = data;
+  endtask
+
+  // every weight word and the sampled words of each lane
+  task automatic check_weights(input int checkpoint);
+    for (int lane = 0; lane < lanes; lane++) begin
+      for (int row = 0; row < TERMS; row++) begin
+        int word;
+        word = weight_word(lane, row);
+        if (word >= 0) check_bank_word(checkpoint, lane, word);
+      end
+      for (int choice = 0; choice < 5; choice++) check_bank_word(checkpoint, lane, sampled_word(lane, choice));
+    end
+  endtask
+
+  // the indices sent before an abort in the write-out: a leading run of the block's coefficients
+  task automatic check_sent_coefficients(input int checkpoint, output int sent);
+    sent = seen_index.size();
+    for (int k = 0; k < sent && k < TERMS; k++) begin
+      logic [31:0] expected;
+      expected = expected_coefficients[checkpoint * TERMS + k];
+      if (seen_index[k] !== 5'(k)) begin
+        fail($sformatf("coefficient %0d came with index %0d", k, seen_index[k]));
+      end else if (seen_value[k] !== expected) begin
+        fail($sformatf("coefficient %0d is (%h, %h) at cycle %0d, expected (%h, %h)", k,
+                       seen_value[k][31:16], seen_value[k][15:0], seen_cycle[k], expected[31:16], expected[15:0]));
+      end
+    end
+    seen_index.delete();
+    seen_value.delete();
+    seen_cycle.delete();
+  endtask
+
+  // CONTROL[1] against a ring reset, capture errors and aborts in every phase
+  task automatic run_hold_events();
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [31:0] registers [9];
+    logic [63:0] value;
+    logic [63:0] kept [int];
+    logic [2:0] response;
+    logic [31:0] blocks;
+    realtime latency;
+    longint landed;
+    longint sent;
+    longint answered;
+    longint offset;
+    longint prologue;
+    longint updates;
+    int update;
+    int count;
+    int zeroed;
+
+    load_case("hold_events");
+    check_reset_registers();
+    measure_latency(latency);
+    update = lanes == 1 ? 368 : lanes == 3 ? 142 : 198;
+    prologue = BLOCK + 527;
+    updates = prologue + 232 + update;
+
+    // ring reset while idle with the bit set
+    write_register(CONTROL, 32'h2);
+    for (int address = 1; address < 9; address++) read_register(12'(address), registers[address]);
+    reset_pulse(1'b0, 1'b1);
+    first_access_after_reset();
+    for (int address = 1; address < 9; address++) check_register(12'(address), registers[address], '1);
+
+    // the next block holds; a ring reset in its updates with a bank read in flight
+    watch_port(1'b1);
+    start_block(START);
+    drive_block(0, 0, -1, 0, -1, 1'b0, 1'b0);
+    wait_phase(4, 40, status);
+    while (core_cycle < block_start_cycle + 15000) @(negedge core_clk);
+    begin
+      packet_t request;
+      int unsigned id;
+      longint request_slot;
+      request = '{READ, {NODE, bank_address(0, 5)}, 32'h0};
+      send(request, 1'b1, id);
+      wait_sent(id, request_slot);
+      repeat (3) @(posedge ring_clk);
+      reset_pulse(1'b0, 1'b1);
+      first_access_after_reset();
+    end
+    read_status(status);
+    if (status !== 32'h004) fail($sformatf("status %h after a ring reset in a held block's updates, expected 004", status));
+    check_register(CONTROL, 32'h2, '1);
+    wait_block_end(status);
+    expect_no_coefficients("in a held block with a ring reset");
+    if (status !== 32'h010) fail($sformatf("status %h after a held block with a ring reset, expected 010", status));
+    blocks = 32'h1;
+    expect_blocks(blocks, "held block with a ring reset");
+    check_register(CONTROL, 32'h2, '1);
+    read_register(UPDATE_CYCLES, data);
+    if (data > 378 / lanes + 24 || data == 0) fail($sformatf("longest update of a held block took %0d cycles", data));
+    check_banks(0);
+    check_bins(0, 0, BINS - 1);
+    write_register(COMMAND, CLEAR_STATUS);
+
+    // capture errors in held blocks leave the factor, the bins and BLOCKS as they were
+    for (int stream = 0; stream < 2; stream++) begin
+      string what;
+      what = stream == 0 ? "held block with a gap in the reference stream" : "held block with a gap in the observation stream";
+      write_register(OBS_DELAY, stream == 0 ? 32'd0 : 32'd40);
+      start_block(START);
+      drive_block(1, stream == 0 ? 0 : 40, stream == 0 ? 100 : -1, 1, stream == 1 ? 77 : -1, 1'b0, 1'b0);
+      wait_idle(10, status);
+      if (status !== 32'h020) fail($sformatf("%s: status %h, expected 020", what, status));
+      expect_no_coefficients(what);
+      write_register(COMMAND, CLEAR_STATUS);
+    end
+    write_register(OBS_DELAY, 32'd0);
+    expect_blocks(blocks, "capture errors in held blocks");
+    check_register(CONTROL, 32'h2, '1);
+    check_weights(0);
+    check_bins(0, 0, BINS - 1);
+
+    // a held block from that factor, aborted in its write-out: nothing leaves and the block does not count
+    start_block(START);
+    drive_block(1, 0, -1, 0, -1, 1'b0, 1'b0);
+    command_at(block_start_cycle + coefficient_start(0) + 11, latency, ABORT, landed);
+    $display("abort of a held block took effect about %0d cycles after coefficient 0 was due",
+             landed - block_start_cycle - coefficient_start(0));
+    check_aborted("held block aborted in its write-out");
+    expect_blocks(blocks, "held block aborted in its write-out");
+    check_register(CONTROL, 32'h2, '1);
+    check_weights(1);
+    check_bins(1, 0, BINS - 1);
+
+    // the next block, without the bit, is aborted in its write-out after some of its coefficients
+    write_register(CONTROL, 32'h0);
+    watch_port(1'b0);
+    start_block(START);
+    drive_block(2, 0, -1, 0, -1, 1'b0, 1'b0);
+    command_at(block_start_cycle + coefficient_start(0) + 11, latency, ABORT, landed);
+    repeat (100) @(negedge core_clk);
+    check_sent_coefficients(2, count);
+    $display("abort of a block without the bit landed after %0d coefficients", count);
+    if (count == 0 || count >= TERMS) fail($sformatf("abort landed after %0d coefficients, not inside the write-out", count));
+    check_aborted("block aborted in its write-out");
+    expect_blocks(blocks, "block aborted in its write-out");
+    check_weights(2);
+    check_bins(2, 0, BINS - 1);
+
+    // held blocks aborted in capture, the prologue, the updates and binning
+    write_register(CONTROL, 32'h2);
+    watch_port(1'b1);
+    write_register(OBS_DELAY, 32'd200);
+    start_block(START);
+    fork
+      drive_block(3, 200, -1, 0, -1, 1'b0, 1'b0);
+      begin
+        @(negedge core_clk);
+        #1;
+        while (core_cycle < block_start_cycle + 100) @(negedge core_clk);
+        dated_transfer(WRITE, COMMAND, ABORT, OK, response, data, sent, answered);
+        if (answered - block_start_cycle >= BLOCK + 200) fail($sformatf("abort aimed at capture answered %0d cycles after reference word 0", answered - block_start_cycle));
+      end
+    join
+    check_aborted("held block aborted in capture");
+    expect_blocks(blocks, "held block aborted in capture");
+    write_register(OBS_DELAY, 32'd0);
+    check_weights(2);
+    check_bins(2, 0, BINS - 1);
+
+    // in the prologue the initialization pass is under way, so each word is either old or zero
+    start_block(START);
+    drive_block(3, 0, -1, 0, -1, 1'b0, 1'b0);
+    command_at(block_start_cycle + prologue + 300, latency, ABORT, landed);
+    offset = landed - block_start_cycle;
+    if (offset < prologue + PHASE_MARGIN || offset >= updates - PHASE_MARGIN) fail($sformatf("abort aimed at the prologue took effect %0d cycles after reference word 0", offset));
+    check_aborted("held block aborted in the prologue");
+    expect_blocks(blocks, "held block aborted in the prologue");
+    zeroed = 0;
+    for (int lane = 0; lane < lanes; lane++) begin
+      for (int word = 0; word < lane_words[lane]; word++) begin
+        read_word(bank_address(lane, word), value);
+        if (value === 64'h0 && expected_bank(2, lane, word) !== 48'h0) zeroed++;
+        else if (value !== {16'h0, expected_bank(2, lane, word)}) begin
+          fail($sformatf("lane %0d word %0d is %h after an abort in the prologue, expected %h or 0", lane, word, value, expected_bank(2, lane, word)));
+        end
+      end
+    end
+    $display("abort in the prologue %0d cycles after reference word 0 left %0d words initialized", offset, zeroed);
+    check_bins(3, 0, BINS - 1);
+
+    start_block(START);
+    drive_block(3, 0, -1, 0, -1, 1'b0, 1'b0);
+    command_at(block_start_cycle + updates + 20 * update + 100, latency, ABORT, landed);
+    offset = landed - block_start_cycle;
+    if (offset < updates + PHASE_MARGIN || offset >= updates + (BLOCK - 5) * update) fail($sformatf("abort aimed at the updates took effect %0d cycles after reference word 0", offset));
+    check_aborted("held block aborted in the updates");
+    expect_blocks(blocks, "held block aborted in the updates");
+    for (int lane = 0; lane < lanes; lane++) begin
+      for (int choice = 0; choice < 5; choice++) begin
+        int word;
+        word = sampled_word(lane, choice);
+        read_word(bank_address(lane, word), value);
+        if (!in_bank_history(lane, word, value[47:0]) || value[63:48] !== 16'h0) begin
+          fail($sformatf("lane %0d word %0d is %h after an abort in the updates, a value it never held", lane, word, value));
+        end
+      end
+      for (int row = 0; row < TERMS; row++) begin
+        int word;
+        word = weight_word(lane, row);
+        if (word >= 0) begin
+          read_word(bank_address(lane, word), value);
+          kept[512 * lane + word] = value;
+        end
+      end
+    end
+    check_bins(4, 0, BINS - 1);
+
+    start_block(START);
+    drive_block(3, 0, -1, 0, -1, 1'b0, 1'b0);
+    wait_phase(2, 10, status);
+    write_register(COMMAND, ABORT);
+    check_aborted("held block aborted in binning");
+    begin
+      int pairs;
+      match_bin_steps(4, pairs);
+      $display("abort of a held block in binning left %0d pairs counted", pairs);
+      if (pairs < 0) fail("bins after an abort in binning are not those of any number of whole pairs");
+      else if (pairs == 0 || pairs == BLOCK) fail($sformatf("abort landed with %0d pairs counted, not in mid-binning", pairs));
+    end
+    foreach (kept[key]) begin
+      read_word(bank_address(key / 512, key % 512), value);
+      if (value !== kept[key]) fail($sformatf("lane %0d word %0d changed from %h to %h in a block aborted in binning", key / 512, key % 512, kept[key], value));
+    end
+    expect_blocks(blocks, "held block aborted in binning");
+    check_register(CONTROL, 32'h2, '1);
+    watch_port(1'b0);
+    expect_no_coefficients("after held blocks");
+  endtask
+
   initial begin
     real limit_us;
     void'($value$plusargs("test=%s", test));
@@ -2225,7 +2510,7 @@ module dpd_adapt_tb;
       "streams": limit_us = 600.0;
       "bins": limit_us = 1500.0;
       "busy": limit_us = 1500.0;
-      "hold_coefficients": limit_us = 3500.0;
+      "hold_coefficients": limit_us = 6000.0;
       default: limit_us = 2500.0;
     endcase
     void'($value$plusargs("watchdog_us=%f", limit_us));
@@ -2260,7 +2545,8 @@ module dpd_adapt_tb;
     read_lanes();
     tests_go = 1'b1;
     case (test)
-      "workload", "borrow", "busy", "halt", "reset_core", "reset_ring", "reset_both", "capture", "bins", "bin_limit", "ring", "hold_coefficients": ;
+      "workload", "borrow", "busy", "halt", "reset_core", "reset_ring", "reset_both", "capture", "bins", "bin_limit", "ring", "hold_coefficients",
+      "hold_events": ;
       default: begin
         fail({"unknown run ", test});
         finish_bench();
@@ -2361,6 +2647,15 @@ module dpd_adapt_tb;
     wait (tests_go);
     if (test == "hold_coefficients") begin
       run_hold_coefficients();
+      run_hold_events();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test == "hold_events") begin
+      run_hold_events();
       finish_bench();
     end
   end
