@@ -119,3 +119,18 @@ G-1   high     A word moved behind its own clock     Each new gate's enable is t
                reset. In scan shift the word must    enable is ``scan_en``, as on every    shift test for the chains
                still shift.                          other gate.
 ===== ======== ===================================== ===================================== ==================================
+
+Release 2.2: the hold bit with an abort, a capture error and a ring reset
+-------------------------------------------------------------------------
+
+===== ======== ===================================== ===================================== ==================================
+case  severity failing case                          fix                                   test or run
+===== ======== ===================================== ===================================== ==================================
+H-1   medium   An abort in the coefficient write-out The sequencer marks a block done only ``test=hold_coefficients`` (its
+               ends the block through the same step  when the write-out ends without an    ``hold_events`` part) and
+               to idle as its last index, so the     abort, so an aborted block leaves     ``test=hold_events``: a held block
+               block is marked done and counted in   done clear and BLOCKS unchanged, as   and the next block aborted in
+               BLOCKS, with or without CONTROL[1],   the interface specification's row for their write-out, on the RTL and
+               although it sent only part of its     an abort during the write-out says.   both netlists
+               indices or none.
+===== ======== ===================================== ===================================== ==================================

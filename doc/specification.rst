@@ -827,6 +827,9 @@ global-route overflow at detailed routing    none (kept from 2.1)
 A fix in the RTL of release 2.2 may add cells beyond 81,679 only up to a
 count that is written here, with its reason, before its first run.
 
+The fix of an abort in the coefficient write-out (design review, H-1) adds
+one term to the sequencer's done condition, and its count is 81,700.
+
 Release 2.1 was held to the same floorplan, cell, lane, abstract and clock
 targets, with power below release 1.1's 91.04 mW and at most 86,996
 synthesized cells, raised to 87,200 for the gating of held registers
