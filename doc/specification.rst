@@ -664,8 +664,8 @@ both banks lie in the west half. Trunk buffers (``sg13g2_buf_16``), one
 every 400 um at most, carry the clock from the pin south through the free
 column and then straight to the centre of the register and SRAM clock
 pins, which the lane tiles draw west. The tree is built from the trunk's
-last net with a skew bound of 0.3 ns and clusters of eight, which the
-library's fanout limit of 8 requires. From release 2.1 its buffers are
+last net with a skew bound of 0.2 ns (0.3 ns up to release 2.1) and
+clusters of eight, which the library's fanout limit of 8 requires. From release 2.1 its buffers are
 ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` only: a leaf
 ``sg13g2_buf_2`` with five loads had a slew of 0.42 ns and made the clock
 gate copy behind it 0.3 ns late. The limits are 2.7 ns of insertion
@@ -679,6 +679,12 @@ registers late. Before the tree is built, every clock gate of 9 to 64
 registers is therefore copied once for each group of at most eight nearby
 registers, and each copy takes the gate's enable, test enable and clock.
 Gates of more registers (the units' pipeline gates) keep their own trees.
+From release 2.2 the gates of the lanes' accumulators and of the boundary
+cell's tables are not copied either. Their copies cost 3.1 mW on the
+workload (runs 122 and 123), and without them the tree builder's bound of
+0.3 ns left the registers of a few small gates in the band between the
+lane tiles 0.63 ns after the earliest clock pin. A bound of 0.2 ns brought
+the skew to 0.47 ns (run 131).
 The tree builder puts a root buffer behind every gate and copy, and
 legalizes it wherever there is room, which for a gate inside a lane's tile
 was up to 450 um away, outside the tile. From release 2.1, the single root

@@ -160,15 +160,17 @@ set spare_tie_high {tiehi sg13g2_tiehi}
 # clock tree
 set trunk_cell sg13g2_buf_16
 set trunk_spacing 400.0
-set clock_skew_bound 0.3
+set clock_skew_bound 0.2
 set clock_cluster_size 8
 set clock_tree_options {-buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}}
 
-# clock gates with a few dozen registers get a copy for each group of eight
+# clock gates with a few dozen registers get a copy for each group of eight, except the gates of the lanes'
+# accumulators and the boundary cell's tables, whose copies cost 3 mW of clock power; with the skew bound of
+# 0.2 ns their own trees stay within the skew limit
 set clock_gate_cell sg13g2_slgcp_1
 set gate_group_size 8
 set gate_split_limit 64
-set gate_copy_pattern {.}
+set gate_copy_pattern {^(?!g_lane.*u_inner\.g_column|u_boundary\.g_entry)}
 set gate_root_moves 1
 
 # each SRAM clocked at least 50 ps before its read registers and within 0.55 ns of the latest register
