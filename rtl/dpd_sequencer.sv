@@ -246,7 +246,7 @@ module dpd_sequencer
       block_start_q <= phase_q == PHASE_IDLE && start_seen && !abort_seen;
       capture_start_q <= phase_q == PHASE_IDLE && start_seen && !abort_seen;
       binning_start_q <= phase_q == PHASE_CAPTURE && phase_next == PHASE_BINNING;
-      block_done_q <= phase_q == PHASE_COEFFICIENTS && phase_next == PHASE_IDLE;
+      block_done_q <= phase_q == PHASE_COEFFICIENTS && phase_next == PHASE_IDLE && !abort_seen;
       aborted_q <= abort_seen;
       factor_initialize_q <= phase_q == PHASE_BINNING && phase_next == PHASE_PROLOGUE && initialize_q;
     end
