@@ -196,7 +196,7 @@ $(CTS_DEF): $(BUILD)/4_cts.sha256
 # global and detailed routing, antennas and fill
 route: $(ROUTE_DEF)
 
-$(BUILD)/5_route.sha256: $(CTS_DEF) flow/setup.tcl flow/route.tcl flow/sram_clock.tcl constraints/func.sdc tools/flow.mk FORCE
+$(BUILD)/5_route.sha256: $(CTS_DEF) flow/setup.tcl flow/route.tcl flow/sram_clock.tcl flow/clock_gate_lift.tcl constraints/func.sdc tools/flow.mk FORCE
 	$(call stamp,$(PNR))
 
 $(ROUTE_DEF): $(BUILD)/5_route.sha256

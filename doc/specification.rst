@@ -664,8 +664,8 @@ both banks lie in the west half. Trunk buffers (``sg13g2_buf_16``), one
 every 400 um at most, carry the clock from the pin south through the free
 column and then straight to the centre of the register and SRAM clock
 pins, which the lane tiles draw west. The tree is built from the trunk's
-last net with a skew bound of 0.2 ns (0.3 ns up to release 2.1) and
-clusters of eight, which the library's fanout limit of 8 requires. From release 2.1 its buffers are
+last net with a skew bound of 0.3 ns and clusters of eight, which the
+library's fanout limit of 8 requires. From release 2.1 its buffers are
 ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` only: a leaf
 ``sg13g2_buf_2`` with five loads had a slew of 0.42 ns and made the clock
 gate copy behind it 0.3 ns late. The limits are 2.7 ns of insertion
@@ -681,10 +681,17 @@ registers, and each copy takes the gate's enable, test enable and clock.
 Gates of more registers (the units' pipeline gates) keep their own trees.
 From release 2.2 the gates of the lanes' accumulators and of the boundary
 cell's tables are not copied either. Their copies cost 3.1 mW on the
-workload (runs 122 and 123), and without them the tree builder's bound of
-0.3 ns left the registers of a few small gates in the band between the
-lane tiles 0.63 ns after the earliest clock pin. A bound of 0.2 ns brought
-the skew to 0.47 ns (run 131).
+workload (runs 122 and 123). Without them, the registers of a few small
+gates in the band between the lane tiles ended 0.63 ns after the earliest
+clock pin (run 123), because the tree builder balances a gate's clock pin
+like a register's and the gate with its root buffer adds up to 0.35 ns.
+After detailed routing, each clock round therefore also moves a gate whose
+registers end more than 0.55 ns after the earliest register or SRAM clock
+pin to the free, ungated tree net within 300 um that clocks it earlier by
+the least amount that brings its registers inside. The move is made only
+where the setup slack into those registers, the hold slack out of them and
+the gate's own enable slack keep 50 ps beyond it, and only the moved clock
+pins are routed again.
 The tree builder puts a root buffer behind every gate and copy, and
 legalizes it wherever there is room, which for a gate inside a lane's tile
 was up to 450 um away, outside the tile. From release 2.1, the single root

@@ -75,8 +75,8 @@ connect_supplies
 detailed_route -output_drc $build_dir/5_2_route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer $top_signal_layer -verbose 1
 
 # clock rounds on extracted wires: the same SRAM moves as on the global routes, now from the routed
-# arrivals, with only the moved clock pins routed again. A macro may only be clocked earlier here, since
-# hold into the SRAMs was repaired on the global routes
+# arrivals, and late clock gates moved to an earlier tree net, with only the moved clock pins routed again.
+# A macro may only be clocked earlier here, since hold into the SRAMs was repaired on the global routes
 set clock_buffers 0
 set clock_later 0
 for {set round 1} {$round <= $clock_rounds} {incr round} {
@@ -86,6 +86,7 @@ for {set round 1} {$round <= $clock_rounds} {incr round} {
     puts "clock round $round"
     global_route -start_incremental
     source flow/sram_clock.tcl
+    source flow/clock_gate_lift.tcl
     foreach name [lsort -unique $clock_touched] {
         set wire [[$block findNet $name] getWire]
         if {$wire ne "NULL"} {

@@ -160,13 +160,12 @@ set spare_tie_high {tiehi sg13g2_tiehi}
 # clock tree
 set trunk_cell sg13g2_buf_16
 set trunk_spacing 400.0
-set clock_skew_bound 0.2
+set clock_skew_bound 0.3
 set clock_cluster_size 8
 set clock_tree_options {-buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}}
 
 # clock gates with a few dozen registers get a copy for each group of eight, except the gates of the lanes'
-# accumulators and the boundary cell's tables, whose copies cost 3 mW of clock power; with the skew bound of
-# 0.2 ns their own trees stay within the skew limit
+# accumulators and the boundary cell's tables, whose copies cost 3 mW of clock power
 set clock_gate_cell sg13g2_slgcp_1
 set gate_group_size 8
 set gate_split_limit 64
@@ -184,6 +183,11 @@ set sram_clock_buffer sg13g2_buf_4
 set sram_clock_buffer_delay 0.14
 set max_clock_fanout 8
 set clock_rounds 2
+# a gate whose registers end over 0.55 ns after the earliest clock pin, 50 ps inside the skew limit, moves
+# to a tree net within 300 um that clocks it earlier, if the slack of its paths keeps 50 ps
+set gate_lift_skew 0.55
+set gate_lift_slack 0.05
+set gate_lift_reach 300.0
 set hold_margin 0.1
 set setup_margin 0.3
 
