@@ -134,6 +134,21 @@ run commit   stage reached     cells     WNS ns   TNS ns   hold ns  overflow  DR
 119 d9e95d0  routed            81,684    +0.484   0        +0.076   3         n/a   n/a             release_2_1_trials.rst
 120 19b0e7a  sign-off, stopped 81,679    n/a      n/a      n/a      2         n/a   n/a             release_2_1_trials.rst
 121 a948a70  release 2.1, pass 81,679    +0.398   0        +0.056   3         0     1,557,800       release_2_1.rst
+122 (07:37)  routed            81,684    +0.657   0        +0.054   16        n/a   n/a             release_2_2_trials.rst
+123 (07:41)  routed            81,684    +0.498   0        +0.050   13        n/a   n/a             release_2_2_trials.rst
+124 (07:49)  routed            81,684    +0.498   0        +0.050   13        n/a   n/a             release_2_2_trials.rst
+125 (07:50)  routed            81,684    +0.498   0        +0.050   13        n/a   n/a             release_2_2_trials.rst
+126 (07:52)  routed            81,684    +0.425   0        +0.047   10        n/a   n/a             release_2_2_trials.rst
+127 (07:54)  routed            81,684    +0.250   0        +0.049   13        n/a   n/a             release_2_2_trials.rst
+128 (07:56)  routed            81,684    +0.498   0        +0.050   13        n/a   n/a             release_2_2_trials.rst
+129 (07:59)  routed            81,684    +0.498   0        +0.050   13        n/a   n/a             release_2_2_trials.rst
+130 (08:02)  routed            81,684    +0.498   0        +0.015   13        n/a   n/a             release_2_2_trials.rst
+131 (08:05)  routed            81,684    +0.552   0        +0.049   109       n/a   n/a             release_2_2_trials.rst
+132 (08:05)  routed            81,684    +0.552   0        +0.049   109       n/a   n/a             release_2_2_trials.rst
+133 620e609  synthesis         82,059    n/a      n/a      n/a      n/a       n/a   n/a             release_2_2_trials.rst
+134 (08:22)  routed            81,608    +0.393   0        +0.066   164       n/a   n/a             release_2_2_trials.rst
+135 (08:24)  routed            81,608    +0.393   0        +0.027   164       n/a   n/a             release_2_2_trials.rst
+136 9812da9  routed            81,608    +0.590   0        +0.069   185       n/a   n/a             release_2_2_trials.rst
 === ======== ================= ========= ======== ======== ======== ========= ===== =============== =========================
 
 Run 1 was made on the RTL as it stood before its first commit, so its
@@ -196,6 +211,15 @@ mended RTL, and runs 52 to 55 its layouts (runs 53 and 55 also with
 sign-off's slack, clocks, electrical and power checks; run 54's setting
 was committed with run 55's). Run 56 is release 2.1's release run
 (``release_2_1.rst``).
+
+Runs 122 to 136 are the trials of release 2.2 (``release_2_2_trials.rst``),
+each made at 8 threads from a copy of the working tree or from the commit
+given, with the flow's slack and overflow on its extracted wires as for
+runs 26 to 38. Runs 122 to 132 use release 2.1's synthesized netlist (81,684
+cells by the synthesis report, 81,679 by sign-off). Run 133 is the
+synthesis of the fixed RTL in a single build (82,059 cells), beside a build
+for area (81,867) and the best of four builds (81,608), which runs 134 to
+136 use.
 
 ``signoff.csv`` holds the main figures of run 56 under ``dpd_adapt`` and
 those of release 1.1 from run 13 under ``dpd_adapt_eco1``, each written by
