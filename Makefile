@@ -202,16 +202,23 @@ $(BUILD)/5_route.sha256: $(CTS_DEF) flow/setup.tcl flow/route.tcl flow/sram_cloc
 $(ROUTE_DEF): $(BUILD)/5_route.sha256
 	$(PNR) -log $(BUILD)/5_route.log flow/route.tcl > /dev/null || { tail -30 $(BUILD)/5_route.log; exit 1; }
 	@grep "^worst slack\|^tns" $(BUILD)/5_route.log | tail -4
+	ANTENNA_DEF=$(ROUTE_DEF) ANTENNA_LIST=$(BUILD)/5_3_antenna_pins.txt $(OPENROAD) -log $(BUILD)/5_3_antenna_pins.log \
+		scripts/antenna_pins.tcl > /dev/null || { tail -30 $(BUILD)/5_3_antenna_pins.log; exit 1; }
+	@grep "^antenna pins:" $(BUILD)/5_3_antenna_pins.log
 
 # final layout, netlist, parasitics and constraints
 final: $(FINAL_DEF)
 
-$(BUILD)/6_final.sha256: $(ROUTE_DEF) flow/setup.tcl flow/final.tcl constraints/func.sdc tools/flow.mk FORCE
+$(BUILD)/6_final.sha256: $(ROUTE_DEF) flow/setup.tcl flow/final.tcl flow/antenna_diodes.tcl constraints/func.sdc tools/flow.mk FORCE
 	$(call stamp,$(PNR))
 
 $(FINAL_DEF): $(BUILD)/6_final.sha256
 	$(PNR) -log $(BUILD)/6_final.log flow/final.tcl > /dev/null || { tail -30 $(BUILD)/6_final.log; exit 1; }
 	@grep "^worst slack\|^tns" $(BUILD)/6_final.log | tail -4
+	ANTENNA_DEF=$(FINAL_DEF) ANTENNA_LIST=$(BUILD)/6_2_antenna_pins.txt $(OPENROAD) -log $(BUILD)/6_2_antenna_pins.log \
+		scripts/antenna_pins.tcl > /dev/null || { tail -30 $(BUILD)/6_2_antenna_pins.log; exit 1; }
+	@grep "^antenna pins:" $(BUILD)/6_2_antenna_pins.log
+	@test ! -s $(BUILD)/6_2_antenna_pins.txt || { echo "final layout: gate pins still over an antenna ratio"; exit 1; }
 
 # GDS: the kit's cell and SRAM layouts merged into the routed DEF
 PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2

@@ -4,6 +4,9 @@ read_def $build_dir/5_route.def
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $wire_values
+set_routing_layers -signal $signal_layers
+set antenna_list $build_dir/5_3_antenna_pins.txt
+source flow/antenna_diodes.tcl
 
 # layout and netlist, written ahead of extraction
 write_def $build_dir/6_final.def
