@@ -3,15 +3,15 @@ Integration notes
 
 ``dpd_adapt`` is delivered as a hard macro for the SoC top. This document
 gives what the top owner needs to place, connect, time and test it. The
-figures come from the release run recorded in runs/ (run 121, release 2.1) and are
+figures come from the release run recorded in runs/ (run 138, release 2.2) and are
 slow-corner figures unless stated.
 
 Views
 -----
 
-The abstract and both timing models are released in ``views/``, and sign-off
-compares them with the ones that ``make views`` has just built from the
-routed layout. The GDS, netlist, parasitics and constraints are build
+The abstract and the timing models of both modes are released in
+``views/``, and sign-off compares them with the ones that ``make views`` has
+just built from the routed layout. The GDS, netlist, parasitics and constraints are build
 products of ``make views`` in ``build/flow/views``. Each released view
 starts with a comment line that names the target that wrote it.
 
@@ -21,6 +21,8 @@ file                             where    content
 dpd_adapt.lef                    views/   abstract with pins and obstructions
 dpd_adapt_slow.lib               views/   timing model, slow, 1.08 V, 125 C
 dpd_adapt_fast.lib               views/   timing model, fast, 1.32 V, -40 C
+dpd_adapt_shift_slow.lib         views/   timing model of scan shift, slow
+dpd_adapt_shift_fast.lib         views/   timing model of scan shift, fast
 dpd_adapt.gds                    build    merged layout, kit cells and SRAMs included
 dpd_adapt.v                      build    routed netlist
 dpd_adapt.spef                   build    parasitics of the routed block
@@ -46,29 +48,103 @@ clock-to-output arcs for every output, setup and hold checks for every
 data input, and its corner's operating conditions. The area is the
 outline's. Each model was written in a session of its own with only its
 corner loaded, from the functional mode's constraints without driving
-cells, so the fast model carries the fast corner's delays (``coef_valid``
-clock-to-output 1.17 ns at the smallest load, against 2.71 ns in the slow
-model).
+cells, so the fast model carries the fast corner's delays.
 
-The models describe functional mode only, with ``scan_en`` and
-``test_mode`` held low, so these two inputs have no arcs. The resets have a
+The functional models (``dpd_adapt_slow.lib`` and ``dpd_adapt_fast.lib``)
+hold ``scan_en`` and ``test_mode`` low, and serve the top's functional
+timing. The shift models (``dpd_adapt_shift_slow.lib`` and
+``dpd_adapt_shift_fast.lib``, from release 2.2) hold both high, as the
+block's shift constraints do, and serve the top's scan shift mode, with
+``scan_en`` and ``test_mode`` held at 1 by case analysis there too. Only
+the shift models have clock-to-output arcs on ``scan_out``, which is 0
+outside test mode. Both sets name the cell ``dpd_adapt``, so a session or
+scene of the top reads one set only. ``scan_en`` and ``test_mode`` have
+no arcs in either set, so the switching of ``scan_en`` between shift and
+capture is left to the top's test timing. The resets have a
 setup check against their clock and no hold check, because the functional
 constraints time them with a maximum delay of one ``core_clk`` period and
 no hold requirement; both release through the block's own synchronizers.
 Paths inside the block, the crossings between ``core_clk`` and ``ring_clk``
-among them, do not appear. Scan shift is not modeled (see Timing modes).
+among them, do not appear. The flops' data and scan data setup checks carry
+no condition on ``scan_en``, so the functional arcs appear in the shift
+models as well, and both sets give the same minimum periods.
+
+================================= ============ ============
+shift model figure                slow         fast
+================================= ============ ============
+``scan_in[7:0]`` setup, worst     -0.820 ns    -0.388 ns
+``scan_in[7:0]`` hold, worst      1.769 ns     0.734 ns
+``scan_in[8]`` setup              0.476 ns     0.158 ns
+``scan_in[8]`` hold               -0.238 ns    -0.062 ns
+``scan_out[7:0]`` clock to output 3.754 ns     1.594 ns
+``scan_out[8]`` clock to output   1.458 ns     0.612 ns
+``core_rst_n`` setup              2.582 ns     1.018 ns
+``ring_rst_n`` setup              1.209 ns     0.496 ns
+================================= ============ ============
+
+Figures are at the first point of each table (smallest slew and load),
+the larger of rise and fall and the worst bit, read with the parser of
+``scripts/view_arcs.py``. In shift mode ``test_mode`` takes the resets past
+their synchronizers to every flop, so their setup figures differ from the
+functional models'; every other arc of the functional models is the same
+in the shift models. Against the 40 ns shift period and the 10 ns budgets
+of the scan ports, every figure leaves more than 25 ns.
 
 Releases
 --------
 
-Release 2.1 keeps release 2.0's floorplan and pins and gates the registers
-that hold their value in most cycles. Its abstract and timing models are in
-``views/``. Release 2.0 (commit a11b33c) is not signed off. Releases 1.0
-and 1.1 are rebuilt from their release commit, 917cc2b (local tag v1.1),
-where ``make signoff`` lays out both and ``views/`` and ``views/1.1/`` hold
-their views.
+Release 2.2 keeps release 2.1's floorplan and pins, fixes an abort in the
+coefficient write-out and adds the ECO reserve and the shift models. Its
+abstract and timing models are in ``views/``. Release 2.1's views are in
+``views/`` of its release commit, a948a70. Release 2.0 (commit a11b33c) is
+not signed off. Releases 1.0 and 1.1 are rebuilt from their release
+commit, 917cc2b (local tag v1.1), where ``make signoff`` lays out both and
+``views/`` and ``views/1.1/`` hold their views.
 
-What changes for the top from release 1.1 to 2.1:
+What changes for the top from release 2.1 to 2.2:
+
+* Nothing at the pins. The outline and every pin equal release 1.1's
+  abstract (``make check-drop-in``), as in release 2.1.
+* The function is release 2.1's but for one case: an abort during the
+  coefficient write-out leaves done clear and BLOCKS unchanged (interface
+  specification, Requests that meet). Indices sent before the abort stay
+  sent.
+* New timing models of the scan shift mode (Views). The top times its
+  scan shift mode with them in place of the block's netlist.
+* The block carries 77 clusters of spare cells inside its outline, with
+  their inputs tied low and no load. They add nothing at the pins and no
+  switching power. A later metal-only change of the block can use them,
+  with new views then.
+* Timing arcs moved, because the clock trees and the placement changed.
+  Taking each arc at the first point of its tables and the larger of rise
+  and fall, 206 of the slow model's 354 arcs moved by more than 0.1 ns
+  from release 2.1, and 55 of the fast model's. The largest at the slow
+  corner:
+
+  ==================================== ============ ============ ===========
+  arc (slow corner)                    release 2.1  release 2.2  change
+  ==================================== ============ ============ ===========
+  ``ring_clk`` minimum period          8.998 ns     6.310 ns     -2.688 ns
+  ``ref_valid`` setup                  0.244 ns     -1.035 ns    -1.279 ns
+  ``ref_valid`` hold                   0.394 ns     1.495 ns     +1.101 ns
+  ``core_rst_n`` setup                 -1.261 ns    -1.581 ns    -0.319 ns
+  ``obs_valid`` setup                  -0.745 ns    -1.031 ns    -0.286 ns
+  ``obs_valid`` hold                   1.154 ns     1.437 ns     +0.283 ns
+  ``core_clk`` max clock tree path     2.060 ns     2.312 ns     +0.252 ns
+  ``core_clk`` min clock tree path     1.601 ns     1.846 ns     +0.245 ns
+  ``ring_out_addr`` clock to output    0.985 ns     1.159 ns     +0.174 ns
+  ``coef_valid`` clock to output       4.040 ns     3.920 ns     -0.119 ns
+  ``ring_rst_n`` setup                 0.051 ns     0.046 ns     -0.004 ns
+  ==================================== ============ ============ ===========
+
+  The ``core_clk`` tree is about 0.25 ns later at the block's pin, which
+  the top's tree must allow for; every port still meets its budget in
+  sign-off, which times the ports against the clock as the tree delivers
+  it. The minimum period of ``ring_clk`` is set by the ring node's output
+  select path (18.69 ns of slack at 25 ns).
+* Power on the workload falls from 80.68 to 78.51 mW.
+
+What changed for the top from release 1.1 to 2.1:
 
 * Nothing at the pins. The outline and every pin's name, layer, shape and
   place equal release 1.1's abstract (``make check-drop-in``), and so do the
@@ -121,9 +197,11 @@ What changes for the top from release 1.1 to 2.1:
 ================================ ============ =========================================
 file                             release      content
 ================================ ============ =========================================
-views/dpd_adapt.lef              2.1          abstract
-views/dpd_adapt_slow.lib         2.1          timing model, slow
-views/dpd_adapt_fast.lib         2.1          timing model, fast
+views/dpd_adapt.lef              2.2          abstract
+views/dpd_adapt_slow.lib         2.2          timing model, slow
+views/dpd_adapt_fast.lib         2.2          timing model, fast
+views/dpd_adapt_shift_slow.lib   2.2          timing model of scan shift, slow
+views/dpd_adapt_shift_fast.lib   2.2          timing model of scan shift, fast
 ================================ ============ =========================================
 
 Outline and pins
@@ -144,10 +222,10 @@ The block's grid ends in VDD and VSS pins on TopMetal1, vertical straps
 over the whole core. The top connects them from TopMetal2, which carries no
 shape of the block, so the top's own TopMetal2 straps must keep 5 um from
 each other where one is wider than 5 um and they run side by side for over
-50 um. The block draws 80.68 mW on the workload run at the typical corner
-(91.0 mW in release 1.1). Its own static drop is 0.37% of the supply on
-VDD and 0.32% on VSS with ideal supplies at its pins (run 121), so nearly
-all of the 3% budget is left to the top.
+50 um. The block draws 78.51 mW on the workload run at the typical corner
+(80.68 mW in release 2.1, 91.0 mW in release 1.1). Its own static drop is
+0.30% of the supply on VDD and 0.28% on VSS with ideal supplies at its pins
+(run 138), so nearly all of the 3% budget is left to the top.
 
 Metal fill and density
 ----------------------
@@ -160,22 +238,22 @@ step of 400 um where the kit has window rules).
 =========== ========== ============ ================== =====================
 layer       density    kit limits   lowest window      rules
 =========== ========== ============ ================== =====================
-Activ       33.4%      35 to 55%    31.7% (25 to 65)   AFil.g, AFil.g1-g3
-GatPoly     21.7%      15% min      no window rule     GFil.g
-Metal1      26.8%      35 to 60%    25.0% (25 to 75)   M1.j, M1.k, M1Fil.h
-Metal2      10.9%      35 to 60%    8.7%  (25 to 75)   M2.j, M2.k, M2Fil.h
-Metal3      14.6%      35 to 60%    12.6% (25 to 75)   M3.j, M3.k, M3Fil.h
-Metal4      14.0%      35 to 60%    11.8% (25 to 75)   M4.j, M4.k, M4Fil.h
-Metal5      11.7%      35 to 60%    8.7%  (25 to 75)   M5.j, M5.k, M5Fil.h
+Activ       33.6%      35 to 55%    31.9% (25 to 65)   AFil.g, AFil.g1-g3
+GatPoly     21.5%      15% min      no window rule     GFil.g
+Metal1      27.0%      35 to 60%    25.4% (25 to 75)   M1.j, M1.k, M1Fil.h
+Metal2      11.4%      35 to 60%    8.9%  (25 to 75)   M2.j, M2.k, M2Fil.h
+Metal3      14.8%      35 to 60%    12.5% (25 to 75)   M3.j, M3.k, M3Fil.h
+Metal4      15.0%      35 to 60%    11.6% (25 to 75)   M4.j, M4.k, M4Fil.h
+Metal5      12.1%      35 to 60%    8.8%  (25 to 75)   M5.j, M5.k, M5Fil.h
 TopMetal1   5.8%       25 to 70%    no window rule     TM1.c, TM1.d
 TopMetal2   0%         25 to 70%    no window rule     TM2.c, TM2.d
 =========== ========== ============ ================== =====================
 
 The top's fill must bring Activ, Metal1 to Metal5 and TopMetal1 inside the
 block's outline up to the kit's minimum, which means about 0.05 mm2 of
-Activ, 0.28 mm2 of Metal1, 0.69 to 0.82 mm2 on each of Metal2 to Metal5
-and 0.65 mm2 of TopMetal1 (``make check-density`` on release 2.1's GDS,
-run 121), spread so that every 800 um window of Metal1 to Metal5 reaches
+Activ, 0.27 mm2 of Metal1, 0.68 to 0.80 mm2 on each of Metal2 to Metal5
+and 0.65 mm2 of TopMetal1 (``make check-density`` on release 2.2's GDS,
+run 138), spread so that every 800 um window of Metal1 to Metal5 reaches
 25%. No layer is over its maximum, and GatPoly already meets its
 minimum. Fill on Metal1 to Metal5 inside the outline must keep the kit's
 spacing to the block's wires, which the abstract covers with obstructions,
@@ -187,8 +265,8 @@ Clocks and timing
 ======================= ============ ============ ==================================
 clock                   period       latency      note
 ======================= ============ ============ ==================================
-core_clk                7.14 ns      2.07 ns      0.93 ns at the fast corner
-ring_clk                25 ns        0.45 ns      asynchronous to core_clk
+core_clk                7.14 ns      2.25 ns      0.97 ns at the fast corner
+ring_clk                25 ns        0.55 ns      asynchronous to core_clk
 ======================= ============ ============ ==================================
 
 The port budgets hold against the mean clock arrival at the block's port
@@ -227,16 +305,15 @@ Sign-off holds those pins to the constraints' limits instead
 Timing modes
 ------------
 
-The timing models and the released SDC are those of functional mode:
+The functional timing models and the released SDC are those of functional mode:
 ``core_clk`` at 7.14 ns, ``ring_clk`` at 25 ns, ``scan_en`` and
 ``test_mode`` at 0. Scan shift runs at 40 ns on both clocks with
 ``scan_en`` and ``test_mode`` at 1, and the block's shift constraints
 (``constraints/shift.sdc``) give its port delays: 10 ns in and out on every
 scan port and ring port, and the functional budgets on the streams and the
-coefficient port. The top times shift from the block's netlist and
-parasitics under those constraints, or holds the scan ports to these
-budgets, because the models carry no shift arcs. Sign-off timed shift on
-the block at all three corners with no violation (run 121).
+coefficient port. The shift models (Views) carry this mode for the top,
+and sign-off timed shift on the block at all three corners with no
+violation (run 138).
 
 Resets and test
 ---------------

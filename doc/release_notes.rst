@@ -1,6 +1,76 @@
 Release notes
 =============
 
+Release 2.2
+-----------
+
+Release 2.2 of ``dpd_adapt`` keeps release 2.1's floorplan, pins and
+function, fixes an abort in the coefficient write-out, and adds an ECO
+reserve of spare cells for a metal-only change and timing models of the
+scan shift mode. Its release run (run 138 in runs/, a clean checkout of
+commit 77093a2) ended SIGNOFF PASS, with the power goal met at 78.51 mW,
+and ``signoff run --release`` passed on it. The own checks' summary of
+``make signoff`` shows no unlisted failure. The span and route overflow
+targets of release 2.1 are still missed and stand in ``signoff/pending``.
+
+What changed:
+
+* An abort during the coefficient write-out now leaves done clear and
+  BLOCKS unchanged, as the interface specification's row for it says,
+  with or without CONTROL[1]. Before, the block was marked done and
+  counted (design review, H-1). The top-level testbench covers the hold
+  bit together with an abort in each phase, a capture error and a
+  ring-only reset (``test=hold_events``, also run inside
+  ``test=hold_coefficients``).
+* ECO reserve: 77 clusters of 20 spare cells each (inverters, NAND and NOR
+  gates of two and three inputs, AND-OR and OR-AND, XOR and XNOR,
+  multiplexers, a buffer, three flops of the design's scan type with
+  asynchronous reset and a clock gate), with every input tied low through
+  the cluster's seven ``sg13g2_tielo`` cells and a spare ``sg13g2_tiehi``.
+  The clusters stand on an 11 x 7 grid over the core, in every unit's
+  region, and those in a lane tile belong to its placement group. They
+  are 1.63% of the placed cells; no register is more than 197 um from a
+  spare flop and no cell more than 208 um from a spare logic cell. The
+  spare flops are not on the scan chains. ``runs/spare_cells.csv`` lists
+  every spare cell with its place, and is the starting list of the next
+  metal-only change (specification, ECO reserve).
+* The clock trees have no copies of the lanes' accumulator gates and the
+  boundary cell's table gates, which saves about 3 mW of clock power.
+  After detailed routing a clock gate whose registers end more than
+  0.55 ns after the earliest clock pin moves to a nearby earlier tree net,
+  within the slack of its paths (two gates in run 138).
+* Synthesis keeps the best of four builds, since a single build of the
+  fixed RTL gave 82,059 cells; release 2.2 has 81,603.
+* The final stage adds an antenna diode beside each gate pin that
+  OpenROAD's antenna check, the one that sign-off runs, finds over its
+  ratio, because the router's own check reads some pins lower (one pin of
+  lane 0's bank in release 2.2).
+* Timing models of the scan shift mode at both corners
+  (``views/dpd_adapt_shift_slow.lib``, ``views/dpd_adapt_shift_fast.lib``),
+  and timing arcs moved from release 2.1 (integration notes, Releases).
+* ``make signoff`` ends with a table of the own checks and fails only on a
+  failure that ``signoff/pending`` does not list.
+
+Figures of release 2.2 (run 138): setup +0.337 ns at the slow corner, hold
++0.051 ns at the fast corner, insertion delay 2.48 ns and skew 0.51 ns (the
+project's check; the sign-off command reports 0.453 ns of skew and holds it
+to no limit), static drop 0.30% (VDD) and 0.28% (VSS), 78.51 mW on the
+workload, DRC and LVS clean, 198 update cycles, coverage 99.2% of lines
+and 98.2% of branches, 29 of 30 and 19 of 20 mutants caught, 81,603
+synthesized cells. The release bars (``signoff run --release``) pass.
+
+Known limits added or changed by release 2.2:
+
+* A spare flop taken into use by a metal-only change is not scanned unless
+  that change stitches it into a chain.
+* The span of the accumulator and table clock gates (845 and 816 um) and
+  the global-route overflow where detailed routing starts (185 gcell
+  edges, against 3 in release 2.1) miss the own targets of 150 um and
+  none.
+* The ECO reserve's cost measured on release 2.1's flow (0.58 mW, run 122)
+  was over the 0.40 mW that the specification bounded it by.
+* The other limits of release 2.1 stand.
+
 Release 2.1
 -----------
 
