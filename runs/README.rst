@@ -149,6 +149,8 @@ run commit   stage reached     cells     WNS ns   TNS ns   hold ns  overflow  DR
 134 (08:22)  routed            81,608    +0.393   0        +0.066   164       n/a   n/a             release_2_2_trials.rst
 135 (08:24)  routed            81,608    +0.393   0        +0.027   164       n/a   n/a             release_2_2_trials.rst
 136 9812da9  routed            81,608    +0.590   0        +0.069   185       n/a   n/a             release_2_2_trials.rst
+137 67b3b45  sign-off, failed  81,603    +0.337   0        +0.051   185       0     1,586,945       release_2_2.rst
+138 77093a2  release 2.2, pass 81,603    +0.337   0        +0.051   185       0     1,586,945       release_2_2.rst
 === ======== ================= ========= ======== ======== ======== ========= ===== =============== =========================
 
 Run 1 was made on the RTL as it stood before its first commit, so its
@@ -221,6 +223,10 @@ synthesis of the fixed RTL in a single build (82,059 cells), beside a build
 for area (81,867) and the best of four builds (81,608), which runs 134 to
 136 use.
 
-``signoff.csv`` holds the main figures of run 56 under ``dpd_adapt`` and
+Run 137 is release 2.2's first release run, which failed sign-off's
+antenna check, and run 138 its release run (``release_2_2.rst``); their
+slack, cell area and DRC count are sign-off's.
+
+``signoff.csv`` holds the main figures of run 138 under ``dpd_adapt`` and
 those of release 1.1 from run 13 under ``dpd_adapt_eco1``, each written by
 the sign-off command's ``--record``.
