@@ -67,7 +67,15 @@ repeats at eight threads. The sign-off passed::
     hold_slack_ns=0.051373 ...
     SIGNOFF PASS dpd_adapt: 30 passed; not applicable: frozen, levels, faults, record
 
-The own checks' summary followed::
+The summary's self-test, part of the same run, shows it failing on a
+failure that no row lists and on a listed check that crashed::
+
+    check-route-overflow           FAILED: route overflow check: FAIL, 3 gcell edges over their adjusted capacity
+    own checks: 0 passed, 1 failed and listed, 1 failed (logs in 1): FAIL
+    check-spans                    FAILED, listed but could not run: crashed with KeyError: 'GCLK'
+    own checks self-test: PASS, 13 cases
+
+The own checks' summary of the release run followed::
 
     check-spans                    failed, listed: the largest span of an accumulator clock gate's registers is 845 um ...
     check-route-overflow           failed, listed: 185 gcell edges over their adjusted capacity where detailed routing ...
