@@ -188,7 +188,39 @@ bit  name                     meaning
 10   bins_uninitialized       the next start clears the bins
 11   clearing_bins            the bin memory is being cleared
 12   halted                   the halt bit holds the engine
+13   coefficients_held        the last block that ended done held its
+                              coefficients (from release 2.3)
 ==== ======================== ================================================
+
+STATUS[13], coefficients_held, tells the firmware whether the block that
+set done sent its coefficients to the actuator or held them. It takes the
+copy of CONTROL[1] that the block's start made, on the edge on which done
+is set and BLOCKS counts the block, so a STATUS read that sees done set
+also sees the bit of the same block. It is 1 when that block held its
+coefficients and 0 when it sent them. No other event changes it, so it
+always describes the last block that ended done, and it reads 0 after the
+core reset until a block ends done. It is not one of the sticky bits that
+clear status clears. In release 2.2 and earlier it reads 0.
+
+===================================================== =======================================
+event                                                 STATUS[13]
+===================================================== =======================================
+block whose start saw CONTROL[1] set ends done        1, with done
+block whose start saw CONTROL[1] clear ends done      0, with done
+abort in capture, binning, the prologue, an update    unchanged, done is not set
+or the coefficient phase of a block that holds
+capture error (missing valid) in a block that holds   unchanged, done is not set
+start refused as busy                                 unchanged, and the running block keeps
+                                                      the copy that its own start made
+CONTROL[1] written during a block                     unchanged; the running block ends with
+                                                      the copy from its start
+clear status                                          unchanged, done clears
+ring reset alone                                      unchanged; a block that holds runs on
+                                                      and sets the bit when it ends done
+core reset                                            0
+halt during any phase of a block that holds           unchanged while halted; the block sets
+                                                      the bit when it resumes and ends done
+===================================================== =======================================
 
 The COMMAND bits act in this order within one write: clear status, abort,
 clear bins, start. Start with initialize also initializes the factor. A

@@ -800,6 +800,11 @@ The reserve's power is bounded by 0.40 mW. The spares' own leakage is
 The rest of the bound is for the nets that the spares lengthen: 2% more
 cell area in the same core lengthens the nets by about 1%, and the clock
 buffers, logic and repair buffers drew 37.5 mW in release 2.1 (run 121).
+The bound was missed. Release 2.1's flow with the reserve added drew
+81.26 mW on the workload (run 122), 0.58 mW above release 2.1's 80.68 mW,
+so the reserve cost 0.58 mW against its bound of 0.40 mW. Release 2.2 met
+its power target only because its clock tree no longer copies the array
+gates, which saves about 3 mW (record of release 2.2's trials).
 
 The spares are in the final netlist, the DEF and the GDS, so DRC, LVS and
 the equivalence proof run with them present. ``make check-spares`` reads
@@ -858,3 +863,67 @@ stitched by location after the first global placement, with no chain
 mixing clocks and no chain ending on a synchronizer's first stage. Clock
 gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the
 test enable driven by ``scan_en``.
+
+In shift mode both clocks run at the shift period of 40 ns, and ``scan_en``
+switches between shift and capture with the tester's other scan inputs.
+Its budget is that of ``scan_in``. It arrives at most 10 ns and at least
+0 ns after the mean clock arrival, against ``core_clk`` and against
+``ring_clk``, because one port feeds the chains of both clocks. Its
+buffer tree therefore has 40 - 10 - 0.2 = 29.8 ns, less the setup time
+of the scan-enable pin, to reach every scan flop's ``SCE`` and every clock
+gate's ``SCE``. A change that arrives with the clock edge must not reach a
+scan-enable pin before that edge's hold time has passed. Release 2.3 times
+these paths, setup and hold, in its shift mode, which no longer holds
+``scan_en`` at 1 by case analysis. Release 2.2's shift mode holds it at 1
+and does not time it.
+
+ECO 2 (release 2.3)
+-------------------
+
+Release 2.3 adds STATUS[13], ``coefficients_held`` (interface
+specification, Registers), to release 2.2 by a change in the metal layers
+alone, made from the spare cells of the ECO reserve on release 2.2's
+routed layout. No cell is added, removed, moved, resized or swapped, and
+no antenna diode is added. The change takes a spare ``sg13g2_sdfrbpq_1``
+for the new register, the spare clock gate of its cluster with the enable
+of BLOCKS, and ten spare logic cells that decode a register read of
+STATUS and put the new bit into the response. The register is stitched
+into the nearest core chain. A change that cannot be made from a free spare
+within 250 um of the logic that it joins stops the ECO stage.
+
+The targets below were set before the ECO's first sign-off run and are not
+loosened later. The change list creates or rewires 45 nets, ties included.
+
+============================================ ====================================
+target                                       bar
+============================================ ====================================
+limits and goals of release 2.2              every one, at every mode and corner
+cells added, removed, moved and resized      none (goals ``cells_added``,
+                                             ``cells_removed``, ``cells_moved``,
+                                             ``cells_resized`` at 0)
+nets routed again                            at most 225, the change list's 45
+                                             nets and four neighbours of each
+                                             (goal ``nets_rerouted``)
+power on the workload                        at most 78.55 mW (goal
+                                             ``power_mw``)
+setup and hold slack                         at least 0 in both modes at both
+                                             corners, ``scan_en`` paths included
+insertion delay and skew (own check)         at most 2.7 ns and 0.6 ns
+abstract                                     outline and pins equal to release
+                                             1.1's
+register to the nearest unused spare flop    at most 250 um, or the miss
+                                             written
+cell to the nearest unused spare logic cell  at most 250 um, or the miss
+                                             written
+span of an accumulator or table clock gate   run on both layouts (kept from 2.1)
+global-route overflow at detailed routing    run on both layouts (kept from 2.1)
+============================================ ====================================
+
+The power bar is release 2.2's 78.51 mW (run 138) and the change's cost,
+bounded at 0.04 mW. The only new net that switches in every cycle is the
+``core_clk`` tree net that the spare clock gate joins, which gains one
+clock pin of about 5 fF and a few tens of microns of wire, about 1 uW at
+the power check's 1.2 V and 140 MHz. The gated clock switches once per
+block. The decode reads the request registers, which change at most once
+per ring request, and the new register changes once per block, so their
+nets add a few microwatts at most. The bound allows for several times that.
