@@ -77,6 +77,23 @@ would come nearer 33,000 but leaves four SRAMs, and the requirements ask for
 five, so LANES stays 2 and the planned size of the block is corrected to
 87,000 cells. Nothing was added or removed to reach a size.
 
+Synthesis maps the RTL four times, from seeds 0 to 3, and keeps the build
+that rates best by period and area, because the mapping depends on the
+order in which gates are met and any change of the text draws it anew.
+The four builds differ by up to 450 cells (0.6%):
+
+===================== ======== ======== ======== ========
+RTL                   seed 0   seed 1   seed 2   seed 3
+===================== ======== ======== ======== ========
+release 2.2           82,059   82,041   81,945   81,608
+release 2.3 (ECO 2)   81,817   81,938   81,864   81,574
+===================== ======== ======== ======== ========
+
+Seed 3 was kept in both. A cell count that is written for a fix before its
+first run must allow for this spread, since the kept build can fall
+anywhere within it. The count of 81,700 for the fix of H-1 (Layout targets)
+was written without it, and only the best of the four builds met it.
+
 Number formats
 --------------
 
