@@ -13,7 +13,7 @@ import shutil
 import subprocess
 import sys
 
-COPIED = ["rtl", "model", "tb", "design.json"]
+COPIED = ["rtl", "model", "tb", "design.json", "constraints"]
 
 
 def main():
