@@ -192,6 +192,49 @@ def parse_def(handle, path):
     return components, nets
 
 
+USED_COLUMNS = ["change", "spare", "master", "pin", "net"]
+
+
+class Use:
+    def __init__(self, change, master):
+        self.change = change
+        self.master = master
+        self.pins = {}
+
+
+# the change list writes net names without DEF escapes, and the DEF reader drops them too
+def read_used(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise Failure(f"{path}: {error}")
+    uses = {}
+    faults = []
+    header = False
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        fields = [field.strip().replace("\\", "") for field in line.split("\t")]
+        if not header:
+            if fields != USED_COLUMNS:
+                raise Failure(f"{path}:{number}: header is not {' '.join(USED_COLUMNS)} (tab-separated)")
+            header = True
+            continue
+        if len(fields) != len(USED_COLUMNS) or not all(fields):
+            raise Failure(f"{path}:{number}: not five tab-separated fields: {line.strip()[:80]}")
+        change, spare, master, pin, net = fields
+        use = uses.setdefault(spare, Use(change, master))
+        if (use.change, use.master) != (change, master):
+            faults.append(f"{spare} is listed as {use.change} {use.master} and as {change} {master}")
+        if use.pins.setdefault(pin, net) != net:
+            faults.append(f"{spare} {pin} is listed on both {use.pins[pin]} and {net}")
+    if not header:
+        raise Failure(f"{path}: no header line")
+    if not uses:
+        raise Failure(f"{path}: no used spare listed")
+    return uses, faults
+
+
 class Design:
     def __init__(self, def_path, lef_paths, radius):
         self.macros = read_lef(lef_paths)
@@ -301,10 +344,32 @@ def farthest(sources, targets):
     return worst
 
 
-def check(design, limits):
+def check(design, limits, uses=None, use_faults=()):
     problems = defaultdict(list)
     lines = []
     clusters = design.clusters
+    uses = uses or {}
+    listed = {(spare, pin): net for spare, use in uses.items() for pin, net in use.pins.items()}
+    rules = ("used",) + RULES if uses else RULES
+
+    # used spares against their change list
+    problems["used"] += use_faults
+    for spare, use in sorted(uses.items()):
+        cell = design.spares.get(spare)
+        if cell is None:
+            problems["used"].append(f"{spare} of {use.change} is not a spare cell of the layout")
+            continue
+        if cell.master != use.master:
+            problems["used"].append(f"{spare} is a {cell.master}, listed as {use.master}")
+        macro = design.macros[cell.master]
+        for pin, net in sorted(use.pins.items()):
+            actual = design.net_of.get((spare, pin))
+            if pin not in macro.inputs | macro.outputs:
+                problems["used"].append(f"{spare} has no signal pin {pin}, listed on net {net}")
+            elif actual is None:
+                problems["used"].append(f"{spare} {pin} floats, listed on net {net}")
+            elif actual != net:
+                problems["used"].append(f"{spare} {pin} is on net {actual}, listed on net {net}")
 
     # names, masters, complete clusters and placement
     for name in design.misnamed:
@@ -321,13 +386,15 @@ def check(design, limits):
     if not clusters:
         problems["cells"].append("no spare cells in the layout")
 
-    # every input on a low tie of its own cluster, and each tie within the fanout limit
+    # every input not listed on a low tie of its own cluster, and each tie within the fanout limit
     inputs = 0
     for number, cells in sorted(clusters.items()):
         ties = {cell.name for role, cell in cells.items() if role in TIE_LOW_ROLES}
         spare_inputs = {(cell.name, pin) for role, cell in cells.items() if role in ROLES
                         for pin in design.macros[cell.master].inputs}
         for cell_name, pin in sorted(spare_inputs):
+            if (cell_name, pin) in listed:
+                continue
             inputs += 1
             net = design.net_of.get((cell_name, pin))
             if net is None:
@@ -342,18 +409,20 @@ def check(design, limits):
                 continue
             loads = [(instance, pin) for instance, pin in design.nets[net] if (instance, pin) != (tie, "L_LO")]
             strangers = [f"{instance} {pin}" for instance, pin in loads if (instance, pin) not in spare_inputs]
-            if strangers:
+            if strangers and (tie, "L_LO") not in listed:
                 problems["ties"].append(f"{tie} drives {', '.join(strangers[:3])} outside its cluster's spare inputs")
             if len(loads) > limits.tie_fanout:
                 problems["ties"].append(f"{tie} drives {len(loads)} pins, over {limits.tie_fanout}")
 
-    # outputs without loads, the low ties' excepted
+    # outputs not listed without loads, the low ties' excepted
     outputs = 0
     for number, cells in sorted(clusters.items()):
         for role, cell in cells.items():
             if role in TIE_LOW_ROLES:
                 continue
             for pin in sorted(design.macros[cell.master].outputs):
+                if (cell.name, pin) in listed:
+                    continue
                 outputs += 1
                 net = design.net_of.get((cell.name, pin))
                 if net is None:
@@ -363,14 +432,21 @@ def check(design, limits):
                 if others:
                     problems["outputs"].append(f"{cell.name} {pin} drives {', '.join(others[:3])}")
 
-    # clusters by region
+    # clusters by region, and those still holding unused spares
     counts = Counter(design.regions.values())
     spare_logic = Counter()
+    reserve_counts = Counter()
+    reserve_logic = Counter()
     for number, cells in clusters.items():
         spare_logic[design.regions[number]] += sum(1 for role in cells if role in ROLES)
+        remaining = sum(1 for role, cell in cells.items() if role in ROLES and cell.name not in uses)
+        reserve_logic[design.regions[number]] += remaining
+        reserve_counts[design.regions[number]] += 1 if remaining else 0
     for label, _ in UNITS:
         if not counts[label]:
             problems["regions"].append(f"no cluster in region {label}")
+        elif uses and not reserve_counts[label]:
+            problems["regions"].append(f"no unused spare left in region {label}")
 
     # share of the placed cells without spares and fill
     base = [cell for name, cell in design.components.items()
@@ -380,14 +456,23 @@ def check(design, limits):
     if not limits.share[0] <= share <= limits.share[1]:
         problems["share"].append(f"{spare_cells} spare cells are {share:.2f}% of {len(base)} placed cells,"
                                  f" outside {limits.share[0]:g}% to {limits.share[1]:g}%")
+    reserve_cells = sum(reserve_logic.values())
+    reserve_share = 100.0 * reserve_cells / len(base) if base else 0.0
 
-    # reach of the spare flops and logic cells
+    # reach of the spare flops and logic cells, with used spares counted as the design's cells
     placed_spares = [cell for cells in clusters.values() for cell in cells.values() if cell.centre]
     flops = [cell for cell in placed_spares if SPARE_NAME.fullmatch(cell.name).group(2) in FLOP_ROLES]
     logic = [cell for cell in placed_spares if SPARE_NAME.fullmatch(cell.name).group(2) in LOGIC_ROLES]
     registers = [cell for cell in design.registers() if cell.centre]
     reaches = (("flop reach", farthest(registers, flops), limits.flop_reach),
                ("logic reach", farthest(base, logic), limits.logic_reach))
+    if uses:
+        taken = [cell for cell in placed_spares if cell.name in uses]
+        reaches_all = reaches
+        reaches = (("flop reach", farthest(registers + [cell for cell in taken if REGISTER_MASTER.match(cell.master)],
+                                           [cell for cell in flops if cell.name not in uses]), limits.flop_reach),
+                   ("logic reach", farthest(base + [cell for cell in taken if design.standard(cell)],
+                                            [cell for cell in logic if cell.name not in uses]), limits.logic_reach))
     for rule, reach, bar in reaches:
         if reach is None:
             problems[rule].append("no placed spare cell of the kind")
@@ -395,34 +480,65 @@ def check(design, limits):
             problems[rule].append(f"{reach[0]:.1f} um from {reach[1]} to {reach[2]}, over {bar:g} um")
 
     # report
-    lines.append(f"{'region':<16} {'clusters':>8} {'cells':>6}")
-    for label in [label for label, _ in UNITS] + [None]:
-        if label is None and not counts[None]:
-            continue
-        lines.append(f"{label or 'none':<16} {counts[label]:>8} {spare_logic[label]:>6}")
-    lines.append(f"{'total':<16} {len(clusters):>8} {spare_cells:>6}  {share:.2f}% of {len(base)} placed cells"
-                 f" without spares and fill (bar {limits.share[0]:g}% to {limits.share[1]:g}%)")
+    if uses:
+        lines.append(f"{'':<16} {'all spares':>15}   {'unused':>15}")
+        lines.append(f"{'region':<16} {'clusters':>8} {'cells':>6}   {'clusters':>8} {'cells':>6}")
+        for label in [label for label, _ in UNITS] + [None]:
+            if label is None and not counts[None]:
+                continue
+            lines.append(f"{label or 'none':<16} {counts[label]:>8} {spare_logic[label]:>6}"
+                         f"   {reserve_counts[label]:>8} {reserve_logic[label]:>6}")
+        lines.append(f"{'total':<16} {len(clusters):>8} {spare_cells:>6}   {sum(reserve_counts.values()):>8}"
+                     f" {reserve_cells:>6}")
+        lines.append(f"share: all {spare_cells} spare cells are {share:.2f}% of {len(base)} placed cells without spares"
+                     f" and fill (bar {limits.share[0]:g}% to {limits.share[1]:g}%), the {reserve_cells} unused"
+                     f" {reserve_share:.2f}%")
+        lines.append("")
+        changes = sorted({use.change for use in uses.values()})
+        lines.append(f"used: {len(uses)} spares with {len(listed)} pins listed, in {len(changes)}"
+                     f" change{'' if len(changes) == 1 else 's'}")
+        lines.append(f"  {'change':<24} {'spare':<18} {'master':<18} {'x_um':>9} {'y_um':>9} orientation")
+        for spare, use in sorted(uses.items(), key=lambda item: (item[1].change, item[0])):
+            cell = design.spares.get(spare)
+            place = (f"{cell.x:>9.3f} {cell.y:>9.3f} {cell.orientation}" if cell and cell.x is not None
+                     else "not placed" if cell else "not in the layout")
+            lines.append(f"  {use.change:<24} {spare:<18} {use.master:<18} {place}")
+    else:
+        lines.append(f"{'region':<16} {'clusters':>8} {'cells':>6}")
+        for label in [label for label, _ in UNITS] + [None]:
+            if label is None and not counts[None]:
+                continue
+            lines.append(f"{label or 'none':<16} {counts[label]:>8} {spare_logic[label]:>6}")
+        lines.append(f"{'total':<16} {len(clusters):>8} {spare_cells:>6}  {share:.2f}% of {len(base)} placed cells"
+                     f" without spares and fill (bar {limits.share[0]:g}% to {limits.share[1]:g}%)")
     lines.append("")
     ties = sum(1 for cells in clusters.values() for role in cells if role in TIE_LOW_ROLES or role in TIE_HIGH_ROLES)
     lines.append(f"cells: {len(design.spares)} spares in {len(clusters)} clusters, {ties} of them ties")
+    unlisted = " not listed as used" if uses else ""
     if problems["ties"]:
-        lines.append(f"ties: {len(problems['ties'])} faults among {inputs} spare inputs and their ties")
+        lines.append(f"ties: {len(problems['ties'])} faults among {inputs} spare inputs{unlisted} and their ties")
     else:
-        lines.append(f"ties: {inputs} spare inputs, each on a low tie of its own cluster with at most"
+        lines.append(f"ties: {inputs} spare inputs{unlisted}, each on a low tie of its own cluster with at most"
                      f" {limits.tie_fanout} pins a tie")
-    lines.append(f"outputs: {outputs} spare outputs, {len(problems['outputs'])} of them loaded")
-    for rule, reach, bar in reaches:
+    lines.append(f"outputs: {outputs} spare outputs{unlisted}, {len(problems['outputs'])} of them loaded")
+    if uses:
+        lines.append(f"reach is measured to the unused spares only, and the {len(uses)} used spares count"
+                     f" among the registers and cells")
+    for index, (rule, reach, bar) in enumerate(reaches):
         if reach:
-            lines.append(f"{rule}: {reach[0]:.1f} um from {reach[1]} to {reach[2]} (bar {bar:g} um)")
+            line = f"{rule}: {reach[0]:.1f} um from {reach[1]} to {reach[2]} (bar {bar:g} um)"
+            if uses and reaches_all[index][1]:
+                line += f", {reaches_all[index][1][0]:.1f} um with every spare"
+            lines.append(line)
     lines.append("")
-    missed = [rule for rule in RULES if problems[rule]]
+    missed = [rule for rule in rules if problems[rule]]
     faults = []
     for rule in missed:
         faults += [f"{rule}: {problem}" for problem in problems[rule][:10]]
         if len(problems[rule]) > 10:
             faults.append(f"{rule}: {len(problems[rule]) - 10} more")
     if missed:
-        faults.append(f"spare cells: FAIL, {len(missed)} of {len(RULES)} rules missed ({', '.join(missed)})")
+        faults.append(f"spare cells: FAIL, {len(missed)} of {len(rules)} rules missed ({', '.join(missed)})")
     else:
         faults.append("spare cells: PASS")
     return lines + faults, missed, faults
@@ -437,11 +553,13 @@ class Limits:
         self.tie_fanout = tie_fanout
 
 
-def run(def_path, lef_paths, limits, out=None, verbose=True):
+def run(def_path, lef_paths, limits, out=None, verbose=True, used_path=None):
     try:
+        uses, use_faults = read_used(used_path) if used_path else (None, ())
         design = Design(def_path, lef_paths, limits.radius)
-        lines, missed, faults = check(design, limits)
-        lines = [f"spare cells on {def_path}", ""] + lines
+        lines, missed, faults = check(design, limits, uses, use_faults)
+        title = f"spare cells on {def_path}" + (f" with the used spares of {used_path}" if used_path else "")
+        lines = [title, ""] + lines
     except Failure as error:
         lines, missed = [f"spare cells: FAIL, cannot run: {error}"], None
         faults = lines
@@ -456,10 +574,12 @@ def run(def_path, lef_paths, limits, out=None, verbose=True):
 # a 600 x 300 um core in eight 150 um tiles, one unit each, with registers and logic on a grid and a
 # spare cluster at each tile's centre
 def selftest_design(inputs, move_capture=False, float_pin=False, overload_tie=False, tie_to_logic=False,
-                    load_output=False, wrong_master=False):
+                    load_output=False, wrong_master=False, uses=(), float_used_input=False):
     tile = 150.0
     components = []
     nets = []
+    listed = {(spare, pin) for _, spare, _, pin, _ in uses}
+    used_cells = {spare for _, spare, _, _, _ in uses}
     for index, (label, prefixes) in enumerate(UNITS):
         left, bottom = (index % 4) * tile, (index // 4) * tile
         prefix = prefixes[0].replace("[", "\\[").replace("]", "\\]")
@@ -484,6 +604,10 @@ def selftest_design(inputs, move_capture=False, float_pin=False, overload_tie=Fa
 
         # tie nets and a net on one spare output
         pins = [(f"spare_{index:02d}_{role}", pin) for role in ROLES for pin in sorted(inputs[masters[role]])]
+        pins = [entry for entry in pins if entry not in listed]
+        if float_used_input:
+            floating = next((entry for entry in pins if entry[0] in used_cells), None)
+            pins = [entry for entry in pins if entry != floating]
         if float_pin and index == 2:
             pins = pins[1:]
         groups = [pins[start:start + 8] for start in range(0, len(pins), 8)]
@@ -497,6 +621,14 @@ def selftest_design(inputs, move_capture=False, float_pin=False, overload_tie=Fa
         loads = [(f"_{index}_1_1_", "A")] if load_output and index == 4 else []
         nets.append((f"spare_{index:02d}_inv0_y", [(f"spare_{index:02d}_inv0", "Y")] + loads))
         nets.append((f"n_{index}", [(f"_{index}_0_1_", "Y"), (f"_{index}_0_2_", "A")]))
+
+    # nets of the used spares, on the design's nets or new ones
+    for change, spare, master, pin, net in uses:
+        named = [connections for name, connections in nets if name == net]
+        if named:
+            named[0].append((spare, pin))
+        else:
+            nets.append((net, [(spare, pin)]))
 
     lines = ["VERSION 5.8 ;", "DESIGN selftest ;", "UNITS DISTANCE MICRONS 1000 ;",
              "DIEAREA ( 0 0 ) ( 600000 300000 ) ;", f"COMPONENTS {len(components)} ;"]
@@ -512,49 +644,94 @@ def selftest_design(inputs, move_capture=False, float_pin=False, overload_tie=Fa
     return "\n".join(lines) + "\n"
 
 
+# lane 1's farthest register is 136 um from a spare flop, 142 um with one of its cluster's flops used and
+# 166 um with all three, so this bar fails only when used flops are taken out of the reserve
+SELFTEST_REACH = 150.0
+
+# a change in lane 1's cluster: a spare inverter on n_1 into a spare flop
+SELFTEST_USES = [
+    ("flag_fix", "spare_01_inv1", "sg13g2_inv_2", "A", "n_1"),
+    ("flag_fix", "spare_01_inv1", "sg13g2_inv_2", "Y", "flag_fix_inverted"),
+    ("flag_fix", "spare_01_flop0", "sg13g2_sdfrbpq_1", "D", "flag_fix_inverted"),
+    ("flag_fix", "spare_01_flop0", "sg13g2_sdfrbpq_1", "Q", "flag_fix_q"),
+]
+
+
 def selftest(lef_paths):
     macros = read_lef(lef_paths)
     inputs = {master: macro.inputs for master, macro in macros.items()}
+    uses = SELFTEST_USES
+    all_flops = uses + [("flag_fix", f"spare_01_flop{number}", "sg13g2_sdfrbpq_1", pin, net)
+                        for number in (1, 2) for pin, net in (("D", "flag_fix_inverted"), ("Q", f"flag_fix_q{number}"))]
+    elsewhere = [(change, spare, master, pin, "n_2" if (spare, pin) == ("spare_01_inv1", "A") else net)
+                 for change, spare, master, pin, net in uses]
+    renamed = [(change, spare, "sg13g2_inv_1" if spare == "spare_01_inv1" else master, pin, net)
+               for change, spare, master, pin, net in uses]
+    unconnected = uses + [("flag_fix", "spare_01_flop1", "sg13g2_sdfrbpq_1", "Q", "flag_fix_spare")]
+    absent = uses + [("flag_fix", "spare_12_flop0", "sg13g2_sdfrbpq_1", "D", "flag_fix_inverted")]
     cases = [
-        ("good layout", {}, Limits(), []),
-        ("a spare input that floats", {"float_pin": True}, Limits(), ["ties"]),
-        ("a region without a cluster", {"move_capture": True}, Limits(), ["regions"]),
-        ("a low tie on nine pins", {"overload_tie": True}, Limits(), ["ties"]),
-        ("a low tie that drives logic", {"tie_to_logic": True}, Limits(), ["ties"]),
-        ("a spare output that drives logic", {"load_output": True}, Limits(), ["outputs"]),
-        ("a spare of the wrong master", {"wrong_master": True}, Limits(), ["cells"]),
-        ("a share under the bar", {}, Limits(share=(2.0, 3.0)), ["share"]),
-        ("spare flops out of reach", {}, Limits(flop_reach=100.0), ["flop reach"]),
-        ("spare logic out of reach", {}, Limits(logic_reach=100.0), ["logic reach"]),
+        ("good layout", {}, Limits(), [], None),
+        ("a spare input that floats", {"float_pin": True}, Limits(), ["ties"], None),
+        ("a region without a cluster", {"move_capture": True}, Limits(), ["regions"], None),
+        ("a low tie on nine pins", {"overload_tie": True}, Limits(), ["ties"], None),
+        ("a low tie that drives logic", {"tie_to_logic": True}, Limits(), ["ties"], None),
+        ("a spare output that drives logic", {"load_output": True}, Limits(), ["outputs"], None),
+        ("a spare of the wrong master", {"wrong_master": True}, Limits(), ["cells"], None),
+        ("a share under the bar", {}, Limits(share=(2.0, 3.0)), ["share"], None),
+        ("spare flops out of reach", {}, Limits(flop_reach=100.0), ["flop reach"], None),
+        ("spare logic out of reach", {}, Limits(logic_reach=100.0), ["logic reach"], None),
+
+        # the same layout after a change that takes spares into use
+        ("used spares without their list", {"uses": uses}, Limits(), ["ties", "outputs"], None),
+        ("used spares as listed", {"uses": uses}, Limits(flop_reach=SELFTEST_REACH), [], uses),
+        ("a used pin on another net", {"uses": uses}, Limits(), ["used"], elsewhere),
+        ("a used pin that floats", {"uses": uses}, Limits(), ["used"], unconnected),
+        ("a used spare of another master", {"uses": uses}, Limits(), ["used"], renamed),
+        ("a used spare not in the layout", {"uses": uses}, Limits(), ["used"], absent),
+        ("an unlisted input of a used spare that floats", {"uses": uses, "float_used_input": True}, Limits(),
+         ["ties"], uses),
+        ("an unused spare's output that drives logic", {"uses": uses, "load_output": True}, Limits(),
+         ["outputs"], uses),
+        ("every spare flop of a cluster used", {"uses": all_flops}, Limits(flop_reach=SELFTEST_REACH),
+         ["flop reach"], all_flops),
     ]
     failed = []
     with tempfile.TemporaryDirectory() as folder:
         path = os.path.join(folder, "spares.def")
-        for title, options, limits, expected in cases:
+        used_path = os.path.join(folder, "used.tsv")
+        for title, options, limits, expected, listed in cases:
             print(f"-- {title}")
             with open(path, "w") as handle:
                 handle.write(selftest_design(inputs, **options))
-            missed = run(path, lef_paths, limits, verbose=False)
+            if listed is not None:
+                with open(used_path, "w") as handle:
+                    handle.write("\n".join("\t".join(row) for row in [USED_COLUMNS] + listed) + "\n")
+            missed = run(path, lef_paths, limits, verbose=False, used_path=used_path if listed is not None else None)
             if missed != expected:
                 failed.append(f"{title} missed {missed}, expected {expected}")
 
-        # layouts that cannot be read
+        # layouts and lists that cannot be read
         text = selftest_design(inputs)
-        for title, broken in (("a layout without nets", text.split("NETS ")[0] + "END DESIGN\n"),
-                              ("a net cut short", text.replace(" ;\n    - n_0", "\n    - n_0", 1)),
-                              ("a missing layout", None)):
+        with open(used_path, "w") as handle:
+            handle.write("\n".join(" ".join(row) for row in [USED_COLUMNS] + uses) + "\n")
+        broken_cases = (("a used list that is not tab-separated", text),
+                        ("a layout without nets", text.split("NETS ")[0] + "END DESIGN\n"),
+                        ("a net cut short", text.replace(" ;\n    - n_0", "\n    - n_0", 1)),
+                        ("a missing layout", None))
+        for title, broken in broken_cases:
             print(f"-- {title}")
             if broken is None:
                 os.remove(path)
             else:
                 with open(path, "w") as handle:
                     handle.write(broken)
-            if run(path, lef_paths, Limits(), verbose=False) is not None:
+            list_path = used_path if title.startswith("a used list") else None
+            if run(path, lef_paths, Limits(), verbose=False, used_path=list_path) is not None:
                 failed.append(f"{title} was read")
     if failed:
         print("spare cells self-test: FAIL, " + "; ".join(failed))
         return False
-    print(f"spare cells self-test: PASS, {len(cases) + 3} cases")
+    print(f"spare cells self-test: PASS, {len(cases) + len(broken_cases)} cases")
     return True
 
 
@@ -569,6 +746,7 @@ def main():
     parser.add_argument("--logic-reach", type=float, default=250.0)
     parser.add_argument("--radius", type=float, default=100.0)
     parser.add_argument("--tie-fanout", type=int, default=8)
+    parser.add_argument("--used", metavar="FILE", help="the ECO's list of used spares and their nets")
     parser.add_argument("--selftest", action="store_true")
     arguments = parser.parse_args()
     if arguments.selftest:
@@ -577,7 +755,7 @@ def main():
         parser.error("a DEF is needed, or --selftest")
     limits = Limits(tuple(arguments.share), arguments.flop_reach, arguments.logic_reach, arguments.radius,
                     arguments.tie_fanout)
-    return 0 if run(arguments.def_file, arguments.lef, limits, arguments.report) == [] else 1
+    return 0 if run(arguments.def_file, arguments.lef, limits, arguments.report, used_path=arguments.used) == [] else 1
 
 
 if __name__ == "__main__":
