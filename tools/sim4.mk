@@ -28,13 +28,17 @@ SIM4_NETLIST = build/flow/6_final.v
 SIM4_NETLIST_BUILD = build/scan/sim4
 RESET_RUN := $(shell python3 -c 'import json; print([p for p in json.load(open("design.json"))["bench"]["plusargs"] if "+test=reset_both" in p.split()][0])' 2>/dev/null)
 
+define sim4_netlist_run_with
+$(NETLIST_SIM) --top $(BENCH_TOP) $(1) $(2) $(SIM4_CHECKER) $(SCAN_OUT_CHECKER) \
+	$(3) +period_ns=$(CORE_PERIOD) > $(4) 2>&1; \
+	status=$$?; grep -m 3 "^ERROR" $(4); grep "^BENCH\|^known\|^scan outputs" $(4); \
+	test $$status -eq 0 && grep -q "^BENCH PASS" $(4) \
+	&& grep -q "^known outputs: [1-9][0-9]* core_clk and [1-9][0-9]* ring_clk cycles checked, 0 unknown" $(4) \
+	&& grep -q "^scan outputs: [1-9][0-9]* core_clk cycles checked, 0 not at 0" $(4)
+endef
+
 define sim4_netlist_run
-$(NETLIST_SIM) --top $(BENCH_TOP) $(1) $(BENCH_FILES) $(SIM4_CHECKER) $(SCAN_OUT_CHECKER) \
-	$(2) +period_ns=$(CORE_PERIOD) > $(3) 2>&1; \
-	status=$$?; grep -m 3 "^ERROR" $(3); grep "^BENCH\|^known\|^scan outputs" $(3); \
-	test $$status -eq 0 && grep -q "^BENCH PASS" $(3) \
-	&& grep -q "^known outputs: [1-9][0-9]* core_clk and [1-9][0-9]* ring_clk cycles checked, 0 unknown" $(3) \
-	&& grep -q "^scan outputs: [1-9][0-9]* core_clk cycles checked, 0 not at 0" $(3)
+$(call sim4_netlist_run_with,$(1),$(BENCH_FILES),$(2),$(3))
 endef
 
 .PHONY: sim4-netlist sim4-netlist-selftest
