@@ -223,3 +223,20 @@ built = "build/eco2/final/views/dpd_adapt_shift_slow.lib"
 [[rebuilt]]
 committed = "views/2.3/dpd_adapt_shift_fast.lib"
 built = "build/eco2/final/views/dpd_adapt_shift_fast.lib"
+
+# mutants of the change's own logic, planted in the patched copy's RTL, which the bench must catch; the
+# drawn mutants of the mutants check seldom fall on the few lines that a change adds
+[[fault]]
+name = "held_from_live_control"
+build = "sed -i 's/coefficients_held_q <= block_holds_coefficients_q;/coefficients_held_q <= hold_coefficients_q;/' build/eco2/src/rtl/dpd_registers.sv"
+fails = "bench"
+
+[[fault]]
+name = "held_reset_to_one"
+build = "sed -i 's/coefficients_held_q <= 1.b0;/coefficients_held_q <= 1'\"'\"'b1;/' build/eco2/src/rtl/dpd_registers.sv"
+fails = "bench"
+
+[[fault]]
+name = "held_not_read"
+build = "sed -i 's/{18.d0, coefficients_held_q, halted,/{19'\"'\"'d0, halted,/' build/eco2/src/rtl/dpd_registers.sv"
+fails = "bench"
