@@ -540,6 +540,42 @@ ECO_OWN_CHECKS = eco-selftest eco-check-clock-tree eco-check-density eco-check-d
 
 include tools/eco.mk
 
+# scan_en from its port to every scan-enable pin, setup and hold at both corners, with release 2.3's shift
+# constraints: on release 2.2's layout, whose own configuration holds scan_en by case analysis, and on ECO 2's
+.PHONY: scan-en-timing scan-en-timing-selftest
+
+define scan_en_run
+status=0; for corner in slow fast; do \
+	SCAN_EN_DEF=$(1) SCAN_EN_SPEF=$(2) SCAN_EN_SDC=$(ECO_SHIFT_SDC) SCAN_EN_CORNER=$$corner SCAN_EN_REPORT=$(3)_$$corner.txt \
+		$(OPENROAD) -log $(3)_$$corner.log scripts/scan_en_timing.tcl > /dev/null || status=1; \
+	grep "^scan_en timing" $(3)_$$corner.log; \
+	grep -q "^scan_en timing: PASS" $(3)_$$corner.log || status=1; \
+done; exit $$status
+endef
+
+scan-en-timing: $(FINAL_DEF) $(ECO_DEF) $(ECO_SHIFT_SDC)
+	@echo "release 2.2's layout:"; $(call scan_en_run,$(FINAL_DEF),$(BUILD)/6_final.spef,$(BUILD)/scan_en)
+	@echo "release 2.3's layout:"; $(call scan_en_run,$(ECO_DEF),$(ECO_FLOW)/7_eco.spef,$(ECO_FLOW)/scan_en)
+
+# each case spoils release 2.3's shift constraints in one way, and the check must refuse them for that reason:
+# a scan_en budget that the layout misses, and scan_en without its ring_clk delay, so that the ring_clk chain
+# sees it only across the crossing
+scan-en-timing-selftest: $(FINAL_DEF) $(ECO_SHIFT_SDC)
+	sed 's/-max 10.0\( -add_delay\)* \[get_ports scan_en\]/-max 39.5\1 [get_ports scan_en]/' $(ECO_SHIFT_SDC) \
+		> $(BUILD)/selftest_scan_en_budget.sdc
+	grep -v -- "-add_delay \[get_ports scan_en\]" $(ECO_SHIFT_SDC) > $(BUILD)/selftest_scan_en_clock.sdc
+	@test $$(grep -c -- "-max 39.5.* \[get_ports scan_en\]" $(BUILD)/selftest_scan_en_budget.sdc) -eq 2
+	@for case in "budget:setup slack -" "clock:scan-enable pins lack"; do \
+		name=$${case%%:*}; reason=$${case#*:}; log=$(BUILD)/selftest_scan_en_$$name.log; \
+		if SCAN_EN_DEF=$(FINAL_DEF) SCAN_EN_SPEF=$(BUILD)/6_final.spef SCAN_EN_SDC=$(BUILD)/selftest_scan_en_$$name.sdc \
+			SCAN_EN_CORNER=slow SCAN_EN_REPORT=$(BUILD)/selftest_scan_en_$$name.txt \
+			$(OPENROAD) -log $$log scripts/scan_en_timing.tcl > /dev/null; then \
+			echo "$$name: the check passed constraints that it must refuse"; exit 1; \
+		fi; \
+		grep -q "^scan_en timing: FAIL.*$$reason" $$log || { echo "$$name: the check failed without '$$reason'"; exit 1; }; \
+		echo "$$name: refused as expected ($$(grep -m1 "^scan_en timing: FAIL.*$$reason" $$log | sed 's/^scan_en timing: //'))"; \
+	done
+
 # a change list that asks for a cell type the reserve lacks must stop the ECO stage, naming the cell
 .PHONY: eco-selftest
 
