@@ -29,15 +29,19 @@
  set_input_delay {*}$outside -max 10.0 [get_ports {scan_in[8]}]
  set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[8]}]
  set_output_delay {*}$outside -max 10.0 [get_ports {scan_out[8]}]
-@@ -63,6 +67,11 @@
+@@ -63,6 +67,15 @@
  set_max_delay [expr {$shift_period / 2}] -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
  # the same bound for the return direction
  set_max_delay [expr {$shift_period / 2}] -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 +# scan_en is one tester level that each domain takes against its own clock, as the input delays above check,
-+# so its launch against the other clock is bounded by one shift period instead of the crossing's half period
-+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
++# so its launch against the other clock is bounded by one shift period instead of the crossing's half. Only
++# scan_en drives the scan-enable pins, so the bound names them by their clock; every clock gate is on core_clk.
++set core_scan_enables [concat [get_pins -of_objects [all_registers -clock core_clk] -filter "lib_pin_name == SCE"] \
++    [get_pins -of_objects [get_cells -filter "ref_name == sg13g2_slgcp_1"] -filter "lib_pin_name == SCE"]]
++set ring_scan_enables [get_pins -of_objects [all_registers -clock ring_clk] -filter "lib_pin_name == SCE"]
++set_max_delay $shift_period -ignore_clock_latency -from [get_clocks ring_clk] -to $core_scan_enables
 +# the same for the return direction
-+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
++set_max_delay $shift_period -ignore_clock_latency -from [get_clocks core_clk] -to $ring_scan_enables
  # the clocks are asynchronous, so no hold relation exists across the crossing
  set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
  # the same for the return direction
