@@ -892,7 +892,11 @@ gate's ``SCE``. A change that arrives with the clock edge must not reach a
 scan-enable pin before that edge's hold time has passed. Release 2.3 times
 these paths, setup and hold, in its shift mode, which no longer holds
 ``scan_en`` at 1 by case analysis. Release 2.2's shift mode holds it at 1
-and does not time it.
+and does not time it. Because the port has a budget against each clock,
+the timer also launches it against one clock into the other clock's pins.
+Those launches are not crossings of the design, so they are bounded by one
+shift period rather than by the crossing's half period, and every
+scan-enable pin keeps its full setup and hold check against its own clock.
 
 ECO 2 (release 2.3)
 -------------------
