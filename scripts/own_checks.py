@@ -16,6 +16,9 @@ import tempfile
 # could not run is never hidden behind an old figure.
 LISTABLE = {
     "check-spans": (r"clock gate spans: FAIL", r"clock gate spans: FAIL \(\d+ gates\)$", None),
+    "eco-check-spans": (r"clock gate spans: FAIL", r"clock gate spans: FAIL \(\d+ gates\)$", None),
+    # the ECO's own proof is matched only when it ends without an answer, never on a difference
+    "eco-equiv": (r"equivalence: no proof", r"equivalence: no proof \(exit 2\), see ", None),
     "check-route-overflow": (r"route overflow check: FAIL",
                              r"route overflow check: FAIL, \d+ gcell edges over their adjusted capacity", None),
     "check-lanes": (r"lane placement check: fail", r"lane placement check: fail, \d+ of \d+ lane registers over ",
@@ -170,6 +173,15 @@ PENDING = ("dpd_adapt:timing  sign-off's own row, not for this summary\n"
            " specification's 150 um\n")
 
 
+ECO_EQUIV_NO_ANSWER = ["[info] [eqcheck] Verdict: INCONCLUSIVE (exit 2): budget-exhausted",
+                       "equivalence: no proof (exit 2), see build/eco2/equiv/prove/eqcheck.log",
+                       "make[1]: *** [tools/eco.mk:25: eco-equiv] Error 1"]
+ECO_EQUIV_DIFFERENCE = ["[info] [eqcheck] Verdict: NOT EQUIVALENT (exit 1)",
+                        "equivalence: no proof (exit 1), see build/eco2/equiv/prove/eqcheck.log",
+                        "make[1]: *** [tools/eco.mk:25: eco-equiv] Error 1"]
+ECO_PENDING = PENDING + "eco-equiv  the proof of the ECO's netlist ends without an answer\n"
+
+
 def selftest():
     passing = (0, ["check-lanes-selftest: pass"])
     cases = [
@@ -201,6 +213,10 @@ def selftest():
          {"check-clock-tree": (2, CLOCK_TREE_FAIL[1:2] + CLOCK_TREE_FAIL[3:])},
          PENDING + "check-clock-tree  skew over the bar\n", False, "could not run: no closing line"),
         ("a listed check that passes", {"check-spans": passing}, PENDING, True, "passes: remove its row"),
+        ("a listed proof that ends without an answer", {"eco-equiv": (2, ECO_EQUIV_NO_ANSWER)}, ECO_PENDING, True,
+         "failed, listed: the proof"),
+        ("a listed proof that finds a difference", {"eco-equiv": (2, ECO_EQUIV_DIFFERENCE)}, ECO_PENDING, False,
+         "listed but could not run: equivalence: no proof (exit 1)"),
         ("a pending row without a reason", {"check-spans": (2, SPANS_FAIL)}, PENDING + "check-lanes\n", False,
          "a key and a reason"),
     ]
