@@ -200,27 +200,30 @@ also sees the bit of the same block. It is 1 when that block held its
 coefficients and 0 when it sent them. No other event changes it, so it
 always describes the last block that ended done, and it reads 0 after the
 core reset until a block ends done. It is not one of the sticky bits that
-clear status clears. In release 2.2 and earlier it reads 0.
+clear status clears. In release 2.2 and earlier it reads 0. In the table,
+a block that holds is one whose start saw CONTROL[1] set, and a block that
+sends is one whose start saw it clear.
 
-===================================================== =======================================
-event                                                 STATUS[13]
-===================================================== =======================================
-block whose start saw CONTROL[1] set ends done        1, with done
-block whose start saw CONTROL[1] clear ends done      0, with done
-abort in capture, binning, the prologue, an update    unchanged, done is not set
-or the coefficient phase of a block that holds
-capture error (missing valid) in a block that holds   unchanged, done is not set
-start refused as busy                                 unchanged, and the running block keeps
-                                                      the copy that its own start made
-CONTROL[1] written during a block                     unchanged; the running block ends with
-                                                      the copy from its start
-clear status                                          unchanged, done clears
-ring reset alone                                      unchanged; a block that holds runs on
-                                                      and sets the bit when it ends done
-core reset                                            0
-halt during any phase of a block that holds           unchanged while halted; the block sets
-                                                      the bit when it resumes and ends done
-===================================================== =======================================
+==================================== ==============================================
+event                                STATUS[13]
+==================================== ==============================================
+block that holds ends done           1, with done
+block that sends ends done           0, with done
+abort of a block that holds          unchanged in every phase (capture, binning,
+                                     prologue, update, coefficients), done is not
+                                     set
+capture error in a block that holds  unchanged, done is not set
+start refused as busy                unchanged; the running block keeps the copy
+                                     that its own start made
+CONTROL[1] written during a block    unchanged; the running block ends with the
+                                     copy from its start
+clear status                         unchanged, done clears
+ring reset alone                     unchanged; a block that holds runs on and sets
+                                     the bit when it ends done
+core reset                           0
+halt during a block that holds       unchanged while halted; the block sets the bit
+                                     when it resumes and ends done
+==================================== ==============================================
 
 The COMMAND bits act in this order within one write: clear status, abort,
 clear bins, start. Start with initialize also initializes the factor. A
