@@ -151,6 +151,9 @@ run commit   stage reached     cells     WNS ns   TNS ns   hold ns  overflow  DR
 136 9812da9  routed            81,608    +0.590   0        +0.069   185       n/a   n/a             release_2_2_trials.rst
 137 67b3b45  sign-off, failed  81,603    +0.337   0        +0.051   185       0     1,586,945       release_2_2.rst
 138 77093a2  release 2.2, pass 81,603    +0.337   0        +0.051   185       0     1,586,945       release_2_2.rst
+139 721ae34  ECO 2, sign-off    81,569    +0.361   0        +0.051   0         n/a   1,586,945       eco2.rst
+140 f47f978  release, stopped   n/a       n/a      n/a      n/a      n/a       n/a   n/a             eco2.rst
+141 5c108cc  release 2.3       81,569    +0.361   0        +0.051   0         0     1,586,945       eco2.rst
 === ======== ================= ========= ======== ======== ======== ========= ===== =============== =========================
 
 Run 1 was made on the RTL as it stood before its first commit, so its
@@ -227,6 +230,23 @@ Run 137 is release 2.2's first release run, which failed sign-off's
 antenna check, and run 138 its release run (``release_2_2.rst``); their
 slack, cell area and DRC count are sign-off's.
 
-``signoff.csv`` holds the main figures of run 138 under ``dpd_adapt`` and
-those of release 1.1 from run 13 under ``dpd_adapt_eco1``, each written by
-the sign-off command's ``--record``.
+Runs 139 and 140 are ECO 2 on release 2.2's routed layout (``eco2.rst``):
+their cell count is the patched RTL's synthesis by sign-off's count, which
+the metal-only change does not add to, their overflow the ECO's own global
+route where its detailed routing starts, and their slack, area and DRC
+count sign-off's. Run 139 is the ECO's first sign-off, in the working tree
+of commit 721ae34, with every check but DRC; it failed the exception check
+on two constraints of its shift mode. Run 140, the first release run of
+release 2.3 from a clean checkout of commit f47f978, was stopped during
+release 2.2's DRC, once its ECO layout had come out equal to run 139's
+and the project's own proof of the ECO's netlist was seen to end without
+an answer, which that commit did not list; its log was not kept. Run 141 is the release run of release
+2.3, ``make signoff`` on both configurations and ``signoff run --release``
+on the ECO's from a clean checkout of commit 5c108cc, which also signed
+off release 2.2 again; its own-check summary failed on two listed misses
+that it could not yet match to their rows, which commit 72e5407 mended.
+
+``signoff.csv`` holds the main figures of run 141 under ``dpd_adapt`` and
+``dpd_adapt_eco2``, each written by the sign-off command's ``--record``.
+Release 1.1's figures (run 13, under ``dpd_adapt_eco1``) and release 2.2's
+of run 138 are in the file at their release commits.

@@ -27,3 +27,17 @@ dpd_adapt_eco1,setup_slack_ns,0.278822
 dpd_adapt_eco1,synth_cells,86996
 dpd_adapt_eco1,timed_endpoints,48781
 dpd_adapt_eco1,wire_length_um,5.53026e+06
+dpd_adapt_eco2,bench_update_cycles,198
+dpd_adapt_eco2,cell_area_um2,1.58695e+06
+dpd_adapt_eco2,core_area_um2,3.30574e+06
+dpd_adapt_eco2,die_area_um2,3.38662e+06
+dpd_adapt_eco2,excepted_endpoints,38088
+dpd_adapt_eco2,exceptions,17
+dpd_adapt_eco2,hold_slack_ns,0.051373
+dpd_adapt_eco2,max_delays_ns,67.14
+dpd_adapt_eco2,period_ns,7.14
+dpd_adapt_eco2,power_mw,78.5193
+dpd_adapt_eco2,setup_slack_ns,0.360503
+dpd_adapt_eco2,synth_cells,81569
+dpd_adapt_eco2,timed_endpoints,61597
+dpd_adapt_eco2,wire_length_um,6.36143e+06
