@@ -3,16 +3,19 @@ Integration notes
 
 ``dpd_adapt`` is delivered as a hard macro for the SoC top. This document
 gives what the top owner needs to place, connect, time and test it. The
-figures come from the release run recorded in runs/ (run 138, release 2.2) and are
-slow-corner figures unless stated.
+current release is 2.3, release 2.2's layout with ECO 2. The figures come
+from the release runs recorded in runs/ (run 141 for release 2.3, run 138
+for release 2.2) and are slow-corner figures unless stated.
 
 Views
 -----
 
-The abstract and the timing models of both modes are released in
-``views/``, and sign-off compares them with the ones that ``make views`` has
-just built from the routed layout. The GDS, netlist, parasitics and constraints are build
-products of ``make views`` in ``build/flow/views``. Each released view
+The abstract and the timing models of both modes of release 2.3 are
+released in ``views/2.3/``, and those of release 2.2 in ``views/``. Sign-off
+compares each set with the one just built from its routed layout, by
+``make eco-views`` for release 2.3 and ``make views`` for release 2.2. The
+GDS, netlist, parasitics and constraints are build products in
+``build/eco2/final/views`` and ``build/flow/views``. Each released view
 starts with a comment line that names the target that wrote it.
 
 ================================ ======== ===========================================
@@ -53,14 +56,15 @@ cells, so the fast model carries the fast corner's delays.
 The functional models (``dpd_adapt_slow.lib`` and ``dpd_adapt_fast.lib``)
 hold ``scan_en`` and ``test_mode`` low, and serve the top's functional
 timing. The shift models (``dpd_adapt_shift_slow.lib`` and
-``dpd_adapt_shift_fast.lib``, from release 2.2) hold both high, as the
-block's shift constraints do, and serve the top's scan shift mode, with
-``scan_en`` and ``test_mode`` held at 1 by case analysis there too. Only
-the shift models have clock-to-output arcs on ``scan_out``, which is 0
-outside test mode. Both sets name the cell ``dpd_adapt``, so a session or
-scene of the top reads one set only. ``scan_en`` and ``test_mode`` have
-no arcs in either set, so the switching of ``scan_en`` between shift and
-capture is left to the top's test timing. The resets have a
+``dpd_adapt_shift_fast.lib``, from release 2.2) hold ``test_mode`` high, as
+the block's shift constraints do, and serve the top's scan shift mode.
+Release 2.3's shift models also time ``scan_en``, with setup and hold
+arcs against both clocks, so the top can time its switching between
+shift and capture; release 2.2's hold ``scan_en`` at 1 and have no arc on
+it. Only the shift models have clock-to-output arcs on ``scan_out``, which
+is 0 outside test mode. Both sets name the cell ``dpd_adapt``, so a
+session or scene of the top reads one set only. ``test_mode`` has no arc
+in either set. The resets have a
 setup check against their clock and no hold check, because the functional
 constraints time them with a maximum delay of one ``core_clk`` period and
 no hold requirement; both release through the block's own synchronizers.
@@ -80,6 +84,10 @@ shift model figure                slow         fast
 ``scan_out[8]`` clock to output   1.458 ns     0.612 ns
 ``core_rst_n`` setup              2.582 ns     1.018 ns
 ``ring_rst_n`` setup              1.209 ns     0.496 ns
+``scan_en`` setup, ``core_clk``   11.955 ns    4.684 ns
+``scan_en`` hold, ``core_clk``    1.151 ns     0.549 ns
+``scan_en`` setup, ``ring_clk``   7.624 ns     3.057 ns
+``scan_en`` hold, ``ring_clk``    -1.432 ns    -0.565 ns
 ================================= ============ ============
 
 Figures are at the first point of each table (smallest slew and load),
@@ -87,11 +95,36 @@ the larger of rise and fall and the worst bit, read with the parser of
 ``scripts/view_arcs.py``. In shift mode ``test_mode`` takes the resets past
 their synchronizers to every flop, so their setup figures differ from the
 functional models'; every other arc of the functional models is the same
-in the shift models. Against the 40 ns shift period and the 10 ns budgets
-of the scan ports, every figure leaves more than 25 ns.
+in the shift models. The ``scan_en`` rows are release 2.3's. Against the
+40 ns shift period and the 10 ns budgets of the scan ports, every figure
+leaves more than 18 ns. The ``scan_en`` setup against ``core_clk`` is the
+delay of its buffer tree to the farthest lane, about 13.4 ns at the slow
+corner, less the clock's insertion delay.
 
 Releases
 --------
+
+Release 2.3 is release 2.2's routed layout with ECO 2, a change in the
+metal layers alone. Its views are in ``views/2.3/``.
+
+What changes for the top from release 2.2 to 2.3:
+
+* Nothing at the pins or in the outline (``make eco-check-drop-in``
+  compares the abstract with release 1.1's).
+* STATUS[13], ``coefficients_held``: whether the last block that ended
+  done held its coefficients (interface specification, Registers). It
+  reads 0 in release 2.2 and after the core reset.
+* ``scan_en`` has a budget in the shift mode, 10 ns latest and 0 ns
+  earliest after the mean clock arrival against each clock, and the
+  shift models carry its arcs (Views). The top's scan timing must meet
+  them.
+* Chain 5 holds 1,431 flops, one more than in release 2.2, since the new
+  register is stitched into it.
+* Timing arcs: only ``ring_in_data[10]``'s moved by more than 5 ps, by
+  0.055 ns at the slow corner (setup 0.568 to 0.623 ns, hold -0.315 to
+  -0.367 ns) and 0.024 ns at the fast, next to a wire that the ECO added.
+  The clock tree paths are unchanged.
+* Power on the workload rises from 78.513 to 78.519 mW.
 
 Release 2.2 keeps release 2.1's floorplan and pins, fixes an abort in the
 coefficient write-out and adds the ECO reserve and the shift models. Its
@@ -194,15 +227,20 @@ What changed for the top from release 1.1 to 2.1:
   project's own layout targets listed as misses (release notes).
 * Power on the workload falls from 91.04 to 80.68 mW (run 121).
 
-================================ ============ =========================================
-file                             release      content
-================================ ============ =========================================
-views/dpd_adapt.lef              2.2          abstract
-views/dpd_adapt_slow.lib         2.2          timing model, slow
-views/dpd_adapt_fast.lib         2.2          timing model, fast
-views/dpd_adapt_shift_slow.lib   2.2          timing model of scan shift, slow
-views/dpd_adapt_shift_fast.lib   2.2          timing model of scan shift, fast
-================================ ============ =========================================
+=================================== ============ ================================
+file                                release      content
+=================================== ============ ================================
+views/2.3/dpd_adapt.lef             2.3          abstract
+views/2.3/dpd_adapt_slow.lib        2.3          timing model, slow
+views/2.3/dpd_adapt_fast.lib        2.3          timing model, fast
+views/2.3/dpd_adapt_shift_slow.lib  2.3          timing model of scan shift, slow
+views/2.3/dpd_adapt_shift_fast.lib  2.3          timing model of scan shift, fast
+views/dpd_adapt.lef                 2.2          abstract
+views/dpd_adapt_slow.lib            2.2          timing model, slow
+views/dpd_adapt_fast.lib            2.2          timing model, fast
+views/dpd_adapt_shift_slow.lib      2.2          timing model of scan shift, slow
+views/dpd_adapt_shift_fast.lib      2.2          timing model of scan shift, fast
+=================================== ============ ================================
 
 Outline and pins
 ----------------
@@ -326,7 +364,10 @@ straight from the pins. ``scan_in[7:0]`` and ``scan_out[7:0]`` are eight
 ``scan_out[8]`` one ``ring_clk`` chain of 200 flops. In release 1.0,
 ``scan_out`` shows each chain's last flop in functional mode and has no
 meaning there. From release 1.1 it is 0 while ``test_mode`` is low. In
-release 1.1 chain 4 holds 1,431 flops.
+release 1.1 chain 4 holds 1,431 flops, and in release 2.3 chain 5 does.
+From release 2.3 ``scan_en`` is timed in the shift mode with a budget of
+10 ns latest and 0 ns earliest after the mean clock arrival, against both
+clocks (specification, Scan).
 
 Ring
 ----

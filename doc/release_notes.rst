@@ -1,6 +1,69 @@
 Release notes
 =============
 
+Release 2.3
+-----------
+
+Release 2.3 of ``dpd_adapt`` is release 2.2's routed layout with ECO 2, a
+change in the metal layers alone made from the spare cells of the ECO
+reserve. It adds STATUS[13], ``coefficients_held``, which tells whether
+the last block that ended done held its coefficients or sent them
+(interface specification, Registers), and its shift mode times
+``scan_en`` from its port to every scan-enable pin. No cell was added,
+removed, moved or resized, and release 2.2's RTL, testbench, constraints
+and flow are unchanged: the change is in ``eco/eco2/``. Its release run
+(run 141 in runs/, a clean checkout of commit 5c108cc) ended SIGNOFF PASS
+on both configurations, release 2.2's (30 checks) and ECO 2's (32 checks),
+and ``signoff run --release`` on ECO 2's configuration passed in its checkout (33 checks).
+Its own-check summary failed on two listed misses that it could not match
+to their rows; the summary is mended in commit 72e5407 and shows no
+unlisted failure on run 141's logs, but a clean run of that commit has not
+been made, so release 2.3 is not released yet.
+
+What changed:
+
+* STATUS[13] takes the copy of CONTROL[1] that a block's start made, on
+  the edge on which the block ends done and BLOCKS counts it, and reads 0
+  after the core reset. Nothing else changes it. Every other register bit
+  behaves as in release 2.2, and STATUS still reads 0x600 after reset.
+* Twelve spare cells of the reserve are in use: a flop, its cluster's
+  clock gate with the enable of BLOCKS, and ten logic cells that decode a
+  read of STATUS and put the bit into the response
+  (``runs/eco2_spare_cells.csv``). The flop is stitched into chain 5,
+  which now holds 1,431 flops, so full scan stays true.
+* The shift mode no longer holds ``scan_en`` at 1. It gives the port a
+  budget of 10 ns latest and 0 ns earliest after the mean clock arrival,
+  against both clocks, and every scan-enable pin has a setup and a hold
+  check against its own clock. The shift models carry ``scan_en``'s
+  setup and hold arcs (integration notes).
+* New views in ``views/2.3/``. No arc of the functional models moved by
+  more than 0.06 ns from release 2.2 (integration notes, Releases).
+
+Figures of release 2.3 (run 141): no cell added, removed, moved or resized,
+46 nets routed again (bar 225), setup +0.361 ns at the slow corner, hold
++0.051 ns at the fast corner, ``scan_en`` paths in the shift mode +14.123 ns
+of setup at the slow corner and +0.310 ns of hold at the fast (the
+project's report), insertion delay 2.485 ns and skew 0.507 ns (the
+project's check), static drop 0.30% (VDD) and 0.28% (VSS), 78.519 mW on
+the workload (release 2.2: 78.513 mW), DRC and LVS clean, 198 update
+cycles, coverage 99.2% of lines and 98.2% of branches, 29 of 30 and 19 of
+20 mutants caught and three planted mutants of the new logic caught,
+81,569 synthesized cells of the patched RTL.
+
+The remaining reserve still meets its bars: no register is more than
+197 um from an unused spare flop and no cell more than 208 um from an
+unused spare logic cell. The span target stays missed on both layouts
+and is listed for each. Release 2.3 is delivered with:
+
+* release 2.2's RTL, model, testbench, constraints and flow, and ECO 2's
+  patches and change list in ``eco/eco2/``, with the flow's metal-only ECO
+  stage (``flow/eco.tcl``);
+* the views in ``views/2.3/`` (abstract, and slow and fast timing models
+  of both modes);
+* the sign-off configuration ``signoff/dpd_adapt_eco2.toml`` with its
+  ``[frozen]`` table on release 2.2's layout;
+* the ECO's record (``runs/eco2.rst``).
+
 Release 2.2
 -----------
 
