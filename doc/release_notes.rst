@@ -41,9 +41,9 @@ What changed:
 
 Figures of release 2.3 (run 141): no cell added, removed, moved or resized,
 46 nets routed again (bar 225), setup +0.361 ns at the slow corner, hold
-+0.051 ns at the fast corner, ``scan_en`` paths in the shift mode +14.123 ns
-of setup at the slow corner and +0.310 ns of hold at the fast (the
-project's report), insertion delay 2.485 ns and skew 0.507 ns (the
++0.051 ns at the fast corner, the shift mode's worst setup +14.123 ns at
+the slow corner on a ``scan_en`` path (sign-off) and ``scan_en``'s worst
+hold +0.310 ns at the fast corner (the project's report), insertion delay 2.485 ns and skew 0.507 ns (the
 project's check), static drop 0.30% (VDD) and 0.28% (VSS), 78.519 mW on
 the workload (release 2.2: 78.513 mW), DRC and LVS clean, 198 update
 cycles, coverage 99.2% of lines and 98.2% of branches, 29 of 30 and 19 of
