@@ -4,7 +4,7 @@ Integration notes
 ``dpd_adapt`` is delivered as a hard macro for the SoC top. This document
 gives what the top owner needs to place, connect, time and test it. The
 current release is 2.3, release 2.2's layout with ECO 2. The figures come
-from the release runs recorded in runs/ (run 141 for release 2.3, run 138
+from the release runs recorded in runs/ (run 142 for release 2.3, run 138
 for release 2.2) and are slow-corner figures unless stated.
 
 Views

@@ -12,13 +12,13 @@ the last block that ended done held its coefficients or sent them
 ``scan_en`` from its port to every scan-enable pin. No cell was added,
 removed, moved or resized, and release 2.2's RTL, testbench, constraints
 and flow are unchanged: the change is in ``eco/eco2/``. Its release run
-(run 141 in runs/, a clean checkout of commit 5c108cc) ended SIGNOFF PASS
-on both configurations, release 2.2's (30 checks) and ECO 2's (32 checks),
-and ``signoff run --release`` on ECO 2's configuration passed in its checkout (33 checks).
-Its own-check summary failed on two listed misses that it could not match
-to their rows; the summary is mended in commit 72e5407 and shows no
-unlisted failure on run 141's logs, but a clean run of that commit has not
-been made, so release 2.3 is not released yet.
+(run 142 in runs/, a clean checkout of commit af7ed81) ended SIGNOFF PASS
+on both configurations, release 2.2's (30 checks) and ECO 2's (32
+checks), with no unlisted failure in the own checks' summary, and
+``signoff run --release`` on ECO 2's configuration passed in its checkout
+(33 checks). Run 141, the first release run of release 2.3, gave
+the same figures, but its own-check summary could not match two listed
+misses to their rows, which commit 72e5407 mended.
 
 What changed:
 
@@ -39,7 +39,7 @@ What changed:
 * New views in ``views/2.3/``. No arc of the functional models moved by
   more than 0.06 ns from release 2.2 (integration notes, Releases).
 
-Figures of release 2.3 (run 141): no cell added, removed, moved or resized,
+Figures of release 2.3 (runs 141 and 142): no cell added, removed, moved or resized,
 46 nets routed again (bar 225), setup +0.361 ns at the slow corner, hold
 +0.051 ns at the fast corner, the shift mode's worst setup +14.123 ns at
 the slow corner on a ``scan_en`` path (sign-off) and ``scan_en``'s worst

@@ -154,6 +154,8 @@ run commit   stage reached     cells     WNS ns   TNS ns   hold ns  overflow  DR
 139 721ae34  ECO 2, sign-off    81,569    +0.361   0        +0.051   0         n/a   1,586,945       eco2.rst
 140 f47f978  release, stopped   n/a       n/a      n/a      n/a      n/a       n/a   n/a             eco2.rst
 141 5c108cc  release 2.3       81,569    +0.361   0        +0.051   0         0     1,586,945       eco2.rst
+142 af7ed81  release 2.3, pass 81,569    +0.361   0        +0.051   0         0     1,586,945       eco2.rst
+143 various  rebuilt views     n/a       n/a      n/a      n/a      n/a       n/a   n/a             eco2.rst
 === ======== ================= ========= ======== ======== ======== ========= ===== =============== =========================
 
 Run 1 was made on the RTL as it stood before its first commit, so its
@@ -245,8 +247,15 @@ an answer, which that commit did not list; its log was not kept. Run 141 is the 
 on the ECO's from a clean checkout of commit 5c108cc, which also signed
 off release 2.2 again; its own-check summary failed on two listed misses
 that it could not yet match to their rows, which commit 72e5407 mended.
+Run 142 is the release run of release 2.3 from a clean checkout of commit
+af7ed81: both configurations passed, the own-check summary showed no
+unlisted failure, ``signoff run --release`` on the ECO's configuration
+passed, and every figure that sign-off recorded equals run 141's. Run 143
+rebuilt the layouts and views of releases 1.0 to 2.2 in clean checkouts of
+their commits (917cc2b, a11b33c, a948a70 and 77093a2) and compared the
+views with the released ones. It ran no sign-off.
 
-``signoff.csv`` holds the main figures of run 141 under ``dpd_adapt`` and
+``signoff.csv`` holds the main figures of run 142 (equal to run 141's) under ``dpd_adapt`` and
 ``dpd_adapt_eco2``, each written by the sign-off command's ``--record``.
 Release 1.1's figures (run 13, under ``dpd_adapt_eco1``) and release 2.2's
 of run 138 are in the file at their release commits.

@@ -9,10 +9,13 @@ ECO built by ``make eco-gds eco-views``, with every check but DRC. Run 140,
 the first release run from a clean checkout of commit f47f978, was stopped
 during release 2.2's DRC once the project's own proof of the ECO's netlist
 was seen to end without an answer, which that commit did not list (Tests,
-below). Run 141 is the release run of release 2.3 from a clean checkout of
-commit 5c108cc (``make signoff SIGNOFF_FLAGS=--record``, then ``signoff run
-signoff/dpd_adapt_eco2.toml --release``). The ECO's layout in runs 140 and
-141 is byte for byte run 139's.
+below). Run 141 is the first release run of release 2.3 from a clean
+checkout of commit 5c108cc (``make signoff SIGNOFF_FLAGS=--record``, then
+``signoff run signoff/dpd_adapt_eco2.toml --release``), and run 142 the
+same from commit af7ed81, the release run that release 2.3 is released
+from. The ECO's layout in runs 140 and 141 is byte for byte run 139's; run
+142's views are byte for byte the released ones, and every figure that it
+recorded equals run 141's.
 
 Order of the work
 -----------------
@@ -416,16 +419,61 @@ logs give::
 
     own checks: 38 passed, 4 failed and listed, 0 failed (logs in .../own_checks): PASS
 
-A clean release run at commit 72e5407 or later has not been made, so the
-release bar of a ``make signoff`` whose own summary shows no unlisted
-failure is not yet met by one run. ``signoff run
-signoff/dpd_adapt_eco2.toml --release`` in run 141's checkout
-passed (16 minutes)::
+``signoff run signoff/dpd_adapt_eco2.toml --release`` in run 141's
+checkout passed (16 minutes)::
 
     PASS  drc          3 of 3 items passed, 911 s
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS dpd_adapt_eco2: 33 passed; not applicable: levels
 
+Run 142 is the release run of release 2.3: ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout of commit af7ed81, which
+holds the mended summary, took 122 minutes on 15 cores, its first 15
+beside run 143. The views of both layouts came out byte for byte the
+released ones (sign-off's rebuilt check), every figure that sign-off
+recorded in ``signoff.csv`` equals run 141's, and both configurations and
+the own checks passed::
+
+    PASS  drc          3 of 3 items passed, 2759 s
+    SIGNOFF PASS dpd_adapt: 30 passed; not applicable: frozen, levels, faults, record
+    PASS  frozen       5 of 5 items passed, 368 s
+    PASS  drc          3 of 3 items passed, 2742 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 35 s
+    SIGNOFF PASS dpd_adapt_eco2: 32 passed; not applicable: levels, record
+    check-spans                    failed, listed: the largest span of an accumulator clock gate's registers is 845 um ...
+    check-route-overflow           failed, listed: 185 gcell edges over their adjusted capacity where detailed routing ...
+    eco-check-spans                failed, listed: the largest span of an accumulator clock gate's registers is 845 um ...
+    eco-equiv                      failed, listed: the project's own proof of ECO 2's netlist against the patched RTL ...
+    own checks: 38 passed, 4 failed and listed, 0 failed (logs in build/own_checks): PASS
+
+``signoff run signoff/dpd_adapt_eco2.toml --release`` in run 142's
+checkout then passed (15 minutes)::
+
+    PASS  drc          3 of 3 items passed, 853 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dpd_adapt_eco2: 33 passed; not applicable: levels
+
+Rebuilds of the earlier releases
+--------------------------------
+
+Run 143 rebuilt the layouts and views of releases 1.0 to 2.2 with the
+targets that the README's ``make signoff`` builds ahead of sign-off
+(``make gds views``, and for release 1.1 also ``make eco-src eco-synth
+eco-gds eco-views``) in clean checkouts
+of commits 917cc2b, a11b33c, a948a70 and 77093a2. Every released view of
+those commits, the abstract and the timing models of each mode, is equal
+byte for byte to the one rebuilt: three each for releases 1.0, 1.1, 2.0 and
+2.1, and five for release 2.2. Each rebuild took 4 to 7 minutes.
+Run 143 made no sign-off run. Release 2.2's
+``make signoff`` is covered by run 142: commit af7ed81 holds release
+2.2's RTL, constraints, layout scripts, released views and sign-off
+configuration unchanged from commit 77093a2 (only the ECO stage and the
+Makefile's ECO and own-check targets differ), and run 142 rebuilt that
+layout, with its views equal to the released ones, and signed it off
+under that configuration.
+The sign-off runs of releases 1.0, 1.1, 2.0 and 2.1, and ``signoff run
+signoff/dpd_adapt.toml --release`` of release 2.2, were not repeated.
 Not checked
 -----------
 
