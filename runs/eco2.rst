@@ -474,6 +474,7 @@ layout, with its views equal to the released ones, and signed it off
 under that configuration.
 The sign-off runs of releases 1.0, 1.1, 2.0 and 2.1, and ``signoff run
 signoff/dpd_adapt.toml --release`` of release 2.2, were not repeated.
+
 Not checked
 -----------
 

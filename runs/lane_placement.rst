@@ -33,19 +33,19 @@ through logic to the registers it feeds, and gathers the links between a
 lane's register buses and the rest of the design, with the distance between
 the buses' centres in the layout. Lane 0 (lane 1 is alike):
 
-====== ======= ============================================ ============================================
-bits   um      from                                         to
-====== ======= ============================================ ============================================
-48     1,786   ``u_registers.ring_wdata``                   lane 0 bank (ring write)
-48     711     lane 0 bank                                  ``u_registers.g_bank_word[0].word_q`` (ring read)
-60     261     ``g_lane[0].u_lane.u_inner.inner_sum``        ``u_boundary.inner_sum_q``
-8      1,729   ``u_registers.ring_addr``                    lane 0 bank
-48     479-515 ``u_boundary.repeat_param``                  ``param_re``, ``param_im``
-40     241-333 ``read_q``                                   ``u_sequencer.weight_re``, ``weight_im``
-16     577-590 ``u_sequencer.slot_address``                 ``access_address_q``, ``stage_address``
-32     32      ``u_basis.g_lane_term[0].repeat_term``       ``term_q``
-5      968-1,482 ``u_sequencer.sum_column``                 each accumulator column and its two clock gates
-====== ======= ============================================ ============================================
+====== ========= ============================================ ============================================
+bits   um        from                                         to
+====== ========= ============================================ ============================================
+48     1,786     ``u_registers.ring_wdata``                   lane 0 bank (ring write)
+48     711       lane 0 bank                                  ``u_registers.g_bank_word[0].word_q`` (ring read)
+60     261       ``g_lane[0].u_lane.u_inner.inner_sum``        ``u_boundary.inner_sum_q``
+8      1,729     ``u_registers.ring_addr``                    lane 0 bank
+48     479-515   ``u_boundary.repeat_param``                  ``param_re``, ``param_im``
+40     241-333   ``read_q``                                   ``u_sequencer.weight_re``, ``weight_im``
+16     577-590   ``u_sequencer.slot_address``                 ``access_address_q``, ``stage_address``
+32     32        ``u_basis.g_lane_term[0].repeat_term``       ``term_q``
+5      968-1,482 ``u_sequencer.sum_column``                   each accumulator column and its two clock gates
+====== ========= ============================================ ============================================
 
 The sequencer's remaining links into the lane are 563 bits of single-bit
 and narrow control (slot, stall and valid lines).
