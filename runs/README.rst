@@ -156,6 +156,9 @@ run commit   stage reached     cells     WNS ns   TNS ns   hold ns  overflow  DR
 141 5c108cc  release 2.3       81,569    +0.361   0        +0.051   0         0     1,586,945       eco2.rst
 142 af7ed81  release 2.3, pass 81,569    +0.361   0        +0.051   0         0     1,586,945       eco2.rst
 143 various  rebuilt views     n/a       n/a      n/a      n/a      n/a       n/a   n/a             eco2.rst
+144 a234a0d  release 2.3, pass 81,569    +0.361   0        +0.051   0         0     1,586,945       eco2.rst
+145 2c77541  release 2.1, pass 81,679    +0.398   0        +0.056   3         0     1,557,800       eco2.rst
+146 8b1813f  release 2.2, pass 81,603    +0.337   0        +0.051   185       0     1,586,945       eco2.rst
 === ======== ================= ========= ======== ======== ======== ========= ===== =============== =========================
 
 Run 1 was made on the RTL as it stood before its first commit, so its
@@ -255,7 +258,19 @@ rebuilt the layouts and views of releases 1.0 to 2.2 in clean checkouts of
 their commits (917cc2b, a11b33c, a948a70 and 77093a2) and compared the
 views with the released ones. It ran no sign-off.
 
+Runs 144 to 146 were made after the machine's build folders were lost,
+each from a clean checkout with an empty build folder. Run 144 repeats
+run 142 from commit a234a0d, whose ECO 2 sign-off within ``make signoff``
+was ended by the out-of-memory killer, so its row gives the ``signoff run
+--release`` that followed. Runs 145 and 146 signed off releases 2.1 and
+2.2 again, at the commits that record their release runs (2c77541 and
+8b1813f). Run 145 first ran
+``make signoff`` at release 2.1's commit a948a70, which failed only the
+record check, since that commit holds run 56's figures.
+
 ``signoff.csv`` holds the main figures of run 142 (equal to run 141's) under ``dpd_adapt`` and
 ``dpd_adapt_eco2``, each written by the sign-off command's ``--record``.
-Release 1.1's figures (run 13, under ``dpd_adapt_eco1``) and release 2.2's
-of run 138 are in the file at their release commits.
+Each release's own figures are in the file at the commit that records its
+release run, not at its release commit: release 1.1's (run 13, under
+``dpd_adapt_eco1``) at 10f349f, release 2.1's (run 121) at 2c77541 and
+release 2.2's (run 138) at 8b1813f.

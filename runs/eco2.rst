@@ -454,6 +454,35 @@ checkout then passed (15 minutes)::
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS dpd_adapt_eco2: 33 passed; not applicable: levels
 
+Run 144 repeated run 142 from a clean checkout of commit a234a0d, with an
+empty build folder after the machine's build folders were lost. ``make
+signoff SIGNOFF_FLAGS=--record`` took 157 minutes. Release 2.2's
+configuration passed, and the figures that ``--record`` wrote under
+``dpd_adapt`` are byte for byte the committed ones. ECO 2's sign-off was
+ended by the out-of-memory killer after its LVS check, while two other
+sign-off runs (runs 145 and 146) shared the machine's
+47 GB, so ``make signoff`` exited with an error. The own checks' summary
+passed as in run 142::
+
+    PASS  drc          3 of 3 items passed, 3454 s
+    SIGNOFF PASS dpd_adapt: 30 passed; not applicable: frozen, levels, faults, record
+    Killed
+    own checks: 38 passed, 4 failed and listed, 0 failed (logs in build/own_checks): PASS
+
+``signoff run signoff/dpd_adapt_eco2.toml --release`` in the same
+checkout then ran every check of ECO 2's configuration and passed in 31
+minutes, with every figure within run 142's record::
+
+    PASS  rebuilt      5 of 5 items passed, 2 s
+    PASS  frozen       5 of 5 items passed, 668 s
+    PASS  drc          3 of 3 items passed, 1718 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 91 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dpd_adapt_eco2: 33 passed; not applicable: levels
+
+No more than two sign-off runs share the machine since.
+
 Rebuilds of the earlier releases
 --------------------------------
 
@@ -472,8 +501,43 @@ configuration unchanged from commit 77093a2 (only the ECO stage and the
 Makefile's ECO and own-check targets differ), and run 142 rebuilt that
 layout, with its views equal to the released ones, and signed it off
 under that configuration.
-The sign-off runs of releases 1.0, 1.1, 2.0 and 2.1, and ``signoff run
-signoff/dpd_adapt.toml --release`` of release 2.2, were not repeated.
+Runs 145 and 146 signed releases 2.1 and 2.2 off again, each from a clean
+checkout with an empty build folder. A release run's figures are committed
+after it, so ``runs/signoff.csv`` at a release commit holds the figures of
+the release before it. Run 145 found this: ``make signoff`` at release
+2.1's commit a948a70 failed only the record check, against run 56's
+figures, while every figure that it measured equals run 121's, the one
+that release 2.1 was released from::
+
+    FAIL  record       15 of 16 items passed, 0 s
+            fail wire_length_um: 5.985e+06, recorded as 6.1727e+06 (within 1.23e+05)
+    figures: ... wire_length_um=5.985e+06 power_mw=80.683 period_ns=7.14 setup_slack_ns=0.3983 hold_slack_ns=0.055639 ...
+    SIGNOFF FAIL dpd_adapt (not signed off): 30 passed; failed: record; not applicable: frozen, levels, faults
+
+Its own checks failed only the span and route overflow checks (3 gcell
+edges), as in run 121. Commit 2c77541 records run 121 and changes no
+design, flow, configuration or view file, only records, ``signoff/pending``
+and a picture script. With it checked out over the same build,
+``signoff run signoff/dpd_adapt.toml --release`` passed::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dpd_adapt: 31 passed; not applicable: frozen, levels, faults
+
+Run 146 built release 2.2's layout and views at commit 8b1813f, which
+records run 138 and changes only documents and records from 77093a2 (``make gds
+views``, 6 minutes), and ``signoff run signoff/dpd_adapt.toml --release``
+passed (27 minutes) with the figures of run 138::
+
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dpd_adapt: 31 passed; not applicable: frozen, levels, faults
+
+Release 2.2's own checks were run on the same layout by runs 142 and 144,
+not at commit 8b1813f.
+
+The README's commands for the earlier releases now name these checkouts.
+The sign-off runs of releases 1.0 and 1.1 were not repeated, and release
+2.0, which is not signed off, was rebuilt to its views only (run 143).
 
 Not checked
 -----------
