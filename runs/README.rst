@@ -159,6 +159,7 @@ run commit   stage reached     cells     WNS ns   TNS ns   hold ns  overflow  DR
 144 a234a0d  release 2.3, pass 81,569    +0.361   0        +0.051   0         0     1,586,945       eco2.rst
 145 2c77541  release 2.1, pass 81,679    +0.398   0        +0.056   3         0     1,557,800       eco2.rst
 146 8b1813f  release 2.2, pass 81,603    +0.337   0        +0.051   185       0     1,586,945       eco2.rst
+147 917cc2b  1.0 pass, 1.1 cut 87,300    +0.279   0        +0.045   0         0     1,553,313       eco2.rst
 === ======== ================= ========= ======== ======== ======== ========= ===== =============== =========================
 
 Run 1 was made on the RTL as it stood before its first commit, so its
@@ -258,7 +259,7 @@ rebuilt the layouts and views of releases 1.0 to 2.2 in clean checkouts of
 their commits (917cc2b, a11b33c, a948a70 and 77093a2) and compared the
 views with the released ones. It ran no sign-off.
 
-Runs 144 to 146 were made after the machine's build folders were lost,
+Runs 144 to 147 were made after the machine's build folders were lost,
 each from a clean checkout with an empty build folder. Run 144 repeats
 run 142 from commit a234a0d, whose ECO 2 sign-off within ``make signoff``
 was ended by the out-of-memory killer, so its row gives the ``signoff run
@@ -267,6 +268,10 @@ was ended by the out-of-memory killer, so its row gives the ``signoff run
 8b1813f). Run 145 first ran
 ``make signoff`` at release 2.1's commit a948a70, which failed only the
 record check, since that commit holds run 56's figures.
+Run 147, ``make signoff SIGNOFF_FLAGS=--record`` at commit 917cc2b,
+signed off release 1.0 and was stopped during the DRC of release 1.1's
+configuration, with every other check of it passed, so that the session's
+work could land; its row gives release 1.0's figures.
 
 ``signoff.csv`` holds the main figures of run 142 (equal to run 141's) under ``dpd_adapt`` and
 ``dpd_adapt_eco2``, each written by the sign-off command's ``--record``.

@@ -501,7 +501,7 @@ configuration unchanged from commit 77093a2 (only the ECO stage and the
 Makefile's ECO and own-check targets differ), and run 142 rebuilt that
 layout, with its views equal to the released ones, and signed it off
 under that configuration.
-Runs 145 and 146 signed releases 2.1 and 2.2 off again, each from a clean
+Runs 145 to 147 signed the earlier releases off again, each from a clean
 checkout with an empty build folder. A release run's figures are committed
 after it, so ``runs/signoff.csv`` at a release commit holds the figures of
 the release before it. Run 145 found this: ``make signoff`` at release
@@ -535,9 +535,25 @@ passed (27 minutes) with the figures of run 138::
 Release 2.2's own checks were run on the same layout by runs 142 and 144,
 not at commit 8b1813f.
 
+Run 147 ran ``make signoff SIGNOFF_FLAGS=--record`` at commit 917cc2b.
+Release 1.0's configuration passed, and the figures that ``--record``
+wrote under ``dpd_adapt`` are byte for byte those of release 1.1's record
+commit 10f349f (run 13)::
+
+    PASS  drc          3 of 3 items passed, 4550 s
+    SIGNOFF PASS dpd_adapt: 30 passed; not applicable: frozen, levels, faults, record
+
+Release 1.1's configuration, ``signoff/dpd_adapt_eco1.toml``, had passed
+29 checks, frozen (5 of 5) and LVS (12 of 12) among them, when the run
+was stopped about 20 minutes after that configuration's run began. DRC
+and the checks after it had not ended. The DRC had taken 76 minutes on
+release 1.0's layout, and the session's work had to land within its time.
+Release 1.1 has no verdict from run 147, and its own checks and
+``--release`` run were not reached.
+
 The README's commands for the earlier releases now name these checkouts.
-The sign-off runs of releases 1.0 and 1.1 were not repeated, and release
-2.0, which is not signed off, was rebuilt to its views only (run 143).
+Release 2.0, which is not signed off, was rebuilt to its views only (run
+143), and its sign-off run was not repeated.
 
 Not checked
 -----------
