@@ -138,22 +138,16 @@ SPARE_TIE_FANOUT = 8
 SPARE_LEF = $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAMS:%=$(SRAM_KIT)/lef/%.lef)
 .PHONY: check-spares check-spares-selftest spare-table
 
-# release 2.2's layout, then ECO 2's with the spares that its change list used as input (ECO 2 section)
-check-spares: $(FINAL_DEF) $(ECO_DEF) $(ECO_USED)
+check-spares: $(FINAL_DEF)
 	python3 scripts/check_spares.py $(FINAL_DEF) $(BUILD)/spares.txt --share $(SPARE_SHARE_MIN) $(SPARE_SHARE_MAX) \
-		--flop-reach $(SPARE_FLOP_REACH) --logic-reach $(SPARE_LOGIC_REACH) --radius $(SPARE_REGION_RADIUS) \
-		--tie-fanout $(SPARE_TIE_FANOUT) --lef $(SPARE_LEF)
-	python3 scripts/check_spares.py $(ECO_DEF) $(ECO_FLOW)/spares.txt --used $(ECO_USED) --share $(SPARE_SHARE_MIN) $(SPARE_SHARE_MAX) \
 		--flop-reach $(SPARE_FLOP_REACH) --logic-reach $(SPARE_LOGIC_REACH) --radius $(SPARE_REGION_RADIUS) \
 		--tie-fanout $(SPARE_TIE_FANOUT) --lef $(SPARE_LEF)
 
 check-spares-selftest:
 	python3 scripts/check_spares.py --selftest --lef $(PLATFORM)/lef/sg13g2_stdcell.lef
 
-# the reserve of release 2.2, and of release 2.3 with the spares that ECO 2 used marked
-spare-table: $(FINAL_DEF) $(ECO_DEF) $(ECO_USED)
+spare-table: $(FINAL_DEF)
 	python3 scripts/spare_table.py $(FINAL_DEF) runs/spare_cells.csv --radius $(SPARE_REGION_RADIUS) --lef $(SPARE_LEF)
-	python3 scripts/spare_table.py $(ECO_DEF) runs/eco2_spare_cells.csv --used $(ECO_USED) --radius $(SPARE_REGION_RADIUS) --lef $(SPARE_LEF)
 
 # gcell edges over their adjusted capacity where detailed routing starts, against none
 .PHONY: check-route-overflow check-route-overflow-selftest
@@ -175,7 +169,6 @@ bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 ci: bench
-	$(MAKE) bench-eco
 	$(MAKE) unit unit-selftest
 	$(MAKE) flow-ci
 
@@ -366,13 +359,14 @@ power-breakdown-selftest:
 
 # the whole sign-off from a clean checkout: layout to GDS and views, the sign-off command, then the
 # project's own checks (floorplan and scan, clock tree, four-state and scan shift simulations, density, unit testbenches,
-# lane placement, spans, spare cells, drop-in and the power breakdown), and those of ECO 2's layout (ECO 2 section)
+# lane placement, spans, spare cells, drop-in, the power breakdown, scan_en timing and the ECO stage's refusal)
 OWN_CHECKS = check-floorplan check-floorplan-selftest check-clock-tree check-clock-tree-selftest \
 	sim4 sim4-netlist sim4-netlist-selftest scan-sim scan-sim-selftest equiv equiv-selftest \
 	check-density check-density-selftest unit unit-selftest \
 	check-lanes check-lanes-selftest check-spans check-spans-selftest check-route-overflow check-route-overflow-selftest \
 	check-spares check-spares-selftest check-drop-in check-drop-in-selftest \
-	power-breakdown power-breakdown-selftest held-registers held-registers-selftest own-checks-selftest $(ECO_OWN_CHECKS)
+	power-breakdown power-breakdown-selftest held-registers held-registers-selftest own-checks-selftest \
+	scan-en-timing scan-en-timing-selftest eco-selftest
 OWN_CHECKS_BUILD = build/own_checks
 .PHONY: own-checks own-checks-selftest
 
@@ -390,180 +384,33 @@ own-checks-selftest:
 	python3 scripts/own_checks.py --selftest
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
-# release 2.2, then ECO 2 on it (release 2.3): both layouts, both sign-off configurations and the own
-# checks on both
-signoff: gds views eco-src eco-synth eco-gds eco-views
+signoff: gds views
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS); status=$$?; \
-	signoff run signoff/$(DESIGN)_$(ECO).toml --out build/signoff/$(DESIGN)_$(ECO) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-# ECO 2 on release 2.2, which makes release 2.3: the patched copy of the design, its synthesis, the
-# metal-only ECO stage on release 2.2's routed layout, and the ECO's GDS, views and own checks. Release 2.2's
-# RTL, model, testbench, constraints and flow stages are not edited; eco/eco2/ holds the patches and the change list
-ECO = eco2
-ECO_BUILD = build/$(ECO)
-ECO_SRC = $(ECO_BUILD)/src
-ECO_PATCHES = $(sort $(wildcard eco/$(ECO)/*.patch))
-ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
-ECO_SHIFT_SDC = $(ECO_SRC)/constraints/shift.sdc
-
-.PHONY: eco-src eco-synth eco eco-gds eco-views eco-release-views bench-eco
-
-eco-src: $(ECO_SRC)/design.json
-
-$(ECO_SRC)/design.json: $(ECO_PATCHES) scripts/eco_source.py design.json $(RTL_FILES) $(wildcard model/*.py tb/*.sv tb/*.rst constraints/*.sdc)
-	python3 scripts/eco_source.py --patches $(ECO_PATCHES) --out $(ECO_SRC)
-
-$(ECO_RTL_FILES) $(ECO_SHIFT_SDC): $(ECO_SRC)/design.json ;
-
-# the same function checks on the patched copy, in CI beside release 2.2's
-bench-eco: eco-src
-	signoff run signoff/$(DESIGN)_$(ECO).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_$(ECO)
-
-# the patched RTL's synthesis, with release 2.2's script and constraints
-eco-synth: $(ECO_BUILD)/synth/$(DESIGN).v
-
-$(ECO_BUILD)/synth/inputs.sha256: $(ECO_RTL_FILES) $(SYNTH_SCRIPT) tools/flow.mk constraints/func.sdc FORCE
-	$(call stamp,$(SYNTH) $(ECO_RTL_FILES))
-
-$(ECO_BUILD)/synth/$(DESIGN).v: $(ECO_BUILD)/synth/inputs.sha256
-	$(SYNTH) $(SYNTH_SCRIPT) $@ $(@D) constraints/func.sdc $(ECO_RTL_FILES) > $(@D)/synth.log 2>&1 \
-		|| { tail -30 $(@D)/synth.log; exit 1; }
-	@grep -A12 -i "^cells\|results" $(@D)/results.txt | head -20
-
-# the ECO stage on release 2.2's routed layout: spare cells connected by the change list, incremental routing
-ECO_FLOW = $(ECO_BUILD)/flow
-ECO_DEF = $(ECO_FLOW)/7_eco.def
-ECO_GDS = $(ECO_FLOW)/7_eco.gds
-ECO_NETLIST = $(ECO_FLOW)/7_eco.v
-ECO_USED = $(ECO_FLOW)/7_eco_spares.tsv
-
-eco: $(ECO_DEF)
-
-$(ECO_FLOW)/7_eco.sha256: $(FINAL_DEF) flow/setup.tcl flow/eco.tcl eco/$(ECO)/changes.tcl constraints/func.sdc tools/flow.mk FORCE
-	$(call stamp,$(PNR))
-
-$(ECO_DEF): $(ECO_FLOW)/7_eco.sha256
-	FLOW_BUILD=$(ECO_FLOW) ECO_NAME=$(ECO) ECO_START=$(FINAL_DEF) ECO_CHANGES=eco/$(ECO)/changes.tcl \
-		$(PNR) -log $(ECO_FLOW)/7_eco.log flow/eco.tcl > /dev/null \
-		|| { tail -30 $(ECO_FLOW)/7_eco.log; exit 1; }
-	@grep "^start\|^after the ECO\|^spares used\|^nets the ECO\|^cells " $(ECO_FLOW)/7_eco_report.txt
-	@cat $(ECO_FLOW)/scan_chains.txt
-
-eco-gds: $(ECO_GDS)
-
-$(ECO_FLOW)/7_eco_gds.sha256: $(ECO_DEF) flow/gds.py FORCE
-	$(call stamp,$(LAYOUT_PYTHON))
-
-$(ECO_GDS): $(ECO_FLOW)/7_eco_gds.sha256
-	$(LAYOUT_PYTHON) flow/gds.py --def $(ECO_DEF) --top $(DESIGN) --map $(PLATFORM)/sg13g2.map \
-		--lef $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAMS:%=$(SRAM_KIT)/lef/%.lef) \
-		--gds $(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAMS:%=$(SRAM_KIT)/gds/%.gds) \
-		--out $@ > $(ECO_FLOW)/7_eco_gds.log 2>&1 || { tail -30 $(ECO_FLOW)/7_eco_gds.log; exit 1; }
-	@tail -1 $(ECO_FLOW)/7_eco_gds.log
-
-# hand-off views of the ECO's layout (release 2.3), written by the view script from a folder that holds
-# the ECO's layout and parasitics under the final stage's names; the shift models come from the ECO's
-# shift constraints, which time scan_en
-ECO_FINAL = $(ECO_BUILD)/final
-ECO_VIEWS = $(ECO_FINAL)/views
-ECO_RELEASED_VIEWS = views/2.3/$(DESIGN).lef views/2.3/$(DESIGN)_slow.lib views/2.3/$(DESIGN)_fast.lib \
-	views/2.3/$(DESIGN)_shift_slow.lib views/2.3/$(DESIGN)_shift_fast.lib
-
-eco-views: $(ECO_VIEWS)/$(DESIGN).lef
-
-$(ECO_VIEWS)/views.sha256: $(ECO_DEF) $(ECO_GDS) flow/setup.tcl flow/views.tcl scripts/finish_view.py constraints/func.sdc $(ECO_SHIFT_SDC) tools/flow.mk FORCE
-	$(call stamp,$(PNR))
-
-$(ECO_VIEWS)/$(DESIGN).lef: $(ECO_VIEWS)/views.sha256
-	ln -sfn ../flow/7_eco.def $(ECO_FINAL)/6_final.def
-	ln -sfn ../flow/7_eco.spef $(ECO_FINAL)/6_final.spef
-	grep -v "^set_driving_cell" constraints/func.sdc > $(ECO_VIEWS)/undriven.sdc
-	grep -v "^set_driving_cell" $(ECO_SHIFT_SDC) > $(ECO_VIEWS)/undriven_shift.sdc
-	for view in lef slow fast shift_slow shift_fast; do \
-		VIEW=$$view FLOW_BUILD=$(ECO_FINAL) $(PNR) -log $(ECO_VIEWS)/$$view.log flow/views.tcl > /dev/null || { tail -30 $(ECO_VIEWS)/$$view.log; exit 1; }; \
-	done
-	python3 scripts/finish_view.py --target eco-views --view $(ECO_VIEWS)/$(DESIGN).lef
-	python3 scripts/finish_view.py --target eco-views --view $(ECO_VIEWS)/$(DESIGN)_slow.lib --lef $(ECO_VIEWS)/$(DESIGN).lef --corner slow_1p08V_125C
-	python3 scripts/finish_view.py --target eco-views --view $(ECO_VIEWS)/$(DESIGN)_fast.lib --lef $(ECO_VIEWS)/$(DESIGN).lef --corner fast_1p32V_m40C
-	python3 scripts/finish_view.py --target eco-views --view $(ECO_VIEWS)/$(DESIGN)_shift_slow.lib --lef $(ECO_VIEWS)/$(DESIGN).lef --corner slow_1p08V_125C
-	python3 scripts/finish_view.py --target eco-views --view $(ECO_VIEWS)/$(DESIGN)_shift_fast.lib --lef $(ECO_VIEWS)/$(DESIGN).lef --corner fast_1p32V_m40C
-	cp $(ECO_NETLIST) $(ECO_VIEWS)/$(DESIGN).v
-	cp $(ECO_FLOW)/7_eco.spef $(ECO_VIEWS)/$(DESIGN).spef
-	cp $(ECO_FLOW)/7_eco.sdc $(ECO_VIEWS)/$(DESIGN).sdc
-	cp $(ECO_GDS) $(ECO_VIEWS)/$(DESIGN).gds
-	@ls $(ECO_VIEWS)
-
-eco-release-views: $(ECO_VIEWS)/$(DESIGN).lef
-	@mkdir -p views/2.3
-	cp $(ECO_RELEASED_VIEWS:views/2.3/%=$(ECO_VIEWS)/%) views/2.3/
-
-# picture of the ECO's layout with the spares that it used marked
-runs/eco2_layout.png: $(ECO_DEF) $(ECO_USED) scripts/layout_picture.py
-	cut -f 2 $(ECO_USED) | grep "^spare_" | sort -u > $(ECO_FLOW)/7_eco_used_names.txt
-	$(LAYOUT_PYTHON) scripts/layout_picture.py --def $(ECO_DEF) \
-		--lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAMS:%=$(SRAM_KIT)/lef/%.lef) \
-		--mark $(ECO_FLOW)/7_eco_used_names.txt --mark-label "spares used by ECO 2" --out $@
-
-# own checks on the ECO's layout, beside release 2.2's: clock tree, density, drop-in, lanes, spans,
-# route overflow, spares with the used ones as input, and in tools/eco.mk the four-state runs,
-# scan shift and equivalence of the ECO's netlist
-.PHONY: eco-check-clock-tree eco-check-density eco-check-drop-in eco-check-lanes eco-check-spans eco-check-route-overflow
-
-eco-check-clock-tree: $(ECO_DEF)
-	CHECK_DEF=$(ECO_DEF) CHECK_SPEF=$(ECO_FLOW)/7_eco.spef \
-		CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
-		$(OPENROAD) -log $(ECO_FLOW)/check_clock_tree.log scripts/check_clock_tree.tcl > /dev/null; \
-		status=$$?; grep "^clock tree check" $(ECO_FLOW)/check_clock_tree.log; \
-		test $$status -eq 0 && grep -q "^clock tree check: PASS" $(ECO_FLOW)/check_clock_tree.log
-
-eco-check-density: $(ECO_GDS)
-	$(LAYOUT_PYTHON) scripts/layout_density.py --gds $(ECO_GDS) --top $(DESIGN) --allow-empty TopMetal2 \
-		--report $(ECO_FLOW)/density.txt
-
-eco-check-drop-in: $(REFERENCE_LEF) $(ECO_VIEWS)/$(DESIGN).lef
-	python3 scripts/check_drop_in.py $(REFERENCE_LEF) $(ECO_VIEWS)/$(DESIGN).lef
-
-eco-check-lanes: $(ECO_DEF)
-	python3 scripts/check_lane_placement.py --limit $(LANE_LIMIT) $(ECO_DEF) $(ECO_FLOW)/check_lanes.txt
-
-eco-check-spans: $(ECO_DEF)
-	python3 scripts/clock_gate_span.py --limit $(SPAN_LIMIT) $(ECO_DEF) $(ECO_FLOW)/spans_final.txt
-
-# the ECO's incremental global route, read where its detailed routing starts
-eco-check-route-overflow: $(ECO_DEF)
-	python3 scripts/check_route_overflow.py $(ECO_FLOW)/7_eco.log $(ECO_FLOW)/7_eco_congestion.rpt $(ECO_FLOW)/route_overflow.txt
-
-ECO_OWN_CHECKS = eco-selftest eco-check-clock-tree eco-check-density eco-check-drop-in eco-check-lanes eco-check-spans \
-	eco-check-route-overflow eco-sim4-netlist eco-scan-sim eco-equiv scan-en-timing scan-en-timing-selftest
-
-include tools/eco.mk
-
-# scan_en from its port to every scan-enable pin, setup and hold at both corners, with release 2.3's shift
-# constraints: on release 2.2's layout, whose own configuration holds scan_en by case analysis, and on ECO 2's
+# scan_en from its port to every scan-enable pin, setup and hold at both corners, with the shift constraints
 .PHONY: scan-en-timing scan-en-timing-selftest
 
 define scan_en_run
 status=0; for corner in slow fast; do \
-	SCAN_EN_DEF=$(1) SCAN_EN_SPEF=$(2) SCAN_EN_SDC=$(ECO_SHIFT_SDC) SCAN_EN_CORNER=$$corner SCAN_EN_REPORT=$(3)_$$corner.txt \
+	SCAN_EN_DEF=$(1) SCAN_EN_SPEF=$(2) SCAN_EN_SDC=constraints/shift.sdc SCAN_EN_CORNER=$$corner SCAN_EN_REPORT=$(3)_$$corner.txt \
 		$(OPENROAD) -log $(3)_$$corner.log scripts/scan_en_timing.tcl > /dev/null || status=1; \
 	grep "^scan_en timing" $(3)_$$corner.log; \
 	grep -q "^scan_en timing: PASS" $(3)_$$corner.log || status=1; \
 done; exit $$status
 endef
 
-scan-en-timing: $(FINAL_DEF) $(ECO_DEF) $(ECO_SHIFT_SDC)
-	@echo "release 2.2's layout:"; $(call scan_en_run,$(FINAL_DEF),$(BUILD)/6_final.spef,$(BUILD)/scan_en)
-	@echo "release 2.3's layout:"; $(call scan_en_run,$(ECO_DEF),$(ECO_FLOW)/7_eco.spef,$(ECO_FLOW)/scan_en)
+scan-en-timing: $(FINAL_DEF) constraints/shift.sdc
+	@$(call scan_en_run,$(FINAL_DEF),$(BUILD)/6_final.spef,$(BUILD)/scan_en)
 
-# each case spoils release 2.3's shift constraints in one way, and the check must refuse them for that reason:
+# each case spoils the shift constraints in one way, and the check must refuse them for that reason:
 # a scan_en budget that the layout misses, and scan_en without its ring_clk delay, so that the ring_clk chain
 # sees it only across the crossing
-scan-en-timing-selftest: $(FINAL_DEF) $(ECO_SHIFT_SDC)
-	sed 's/-max 10.0\( -add_delay\)* \[get_ports scan_en\]/-max 39.5\1 [get_ports scan_en]/' $(ECO_SHIFT_SDC) \
+scan-en-timing-selftest: $(FINAL_DEF) constraints/shift.sdc
+	sed 's/-max 10.0\( -add_delay\)* \[get_ports scan_en\]/-max 39.5\1 [get_ports scan_en]/' constraints/shift.sdc \
 		> $(BUILD)/selftest_scan_en_budget.sdc
-	grep -v -- "-add_delay \[get_ports scan_en\]" $(ECO_SHIFT_SDC) > $(BUILD)/selftest_scan_en_clock.sdc
+	grep -v -- "-add_delay \[get_ports scan_en\]" constraints/shift.sdc > $(BUILD)/selftest_scan_en_clock.sdc
 	@test $$(grep -c -- "-max 39.5.* \[get_ports scan_en\]" $(BUILD)/selftest_scan_en_budget.sdc) -eq 2
 	@for case in "budget:setup slack -" "clock:scan-enable pins lack"; do \
 		name=$${case%%:*}; reason=$${case#*:}; log=$(BUILD)/selftest_scan_en_$$name.log; \
@@ -579,12 +426,14 @@ scan-en-timing-selftest: $(FINAL_DEF) $(ECO_SHIFT_SDC)
 # a change list that asks for a cell type the reserve lacks must stop the ECO stage, naming the cell
 .PHONY: eco-selftest
 
+ECO_SELFTEST_BUILD = build/eco_selftest
+
 eco-selftest: $(FINAL_DEF)
-	@mkdir -p $(ECO_BUILD)/selftest
-	@if FLOW_BUILD=$(ECO_BUILD)/selftest ECO_NAME=$(ECO) ECO_START=$(FINAL_DEF) ECO_CHANGES=tests/cases/eco_missing_type.tcl \
-		$(PNR) -log $(ECO_BUILD)/selftest/7_eco.log flow/eco.tcl > /dev/null; then \
+	@mkdir -p $(ECO_SELFTEST_BUILD)
+	@if FLOW_BUILD=$(ECO_SELFTEST_BUILD) ECO_NAME=selftest ECO_START=$(FINAL_DEF) ECO_CHANGES=tests/cases/eco_missing_type.tcl \
+		$(PNR) -log $(ECO_SELFTEST_BUILD)/7_eco.log flow/eco.tcl > /dev/null; then \
 		echo "the ECO stage passed a change list that asks for a cell type the reserve lacks"; exit 1; \
 	fi
-	@grep -q "no free sg13g2_nand4_1 within 250 um of .* for read_four_inputs" $(ECO_BUILD)/selftest/7_eco.log \
-		|| { echo "the ECO stage failed without naming the missing cell"; tail -5 $(ECO_BUILD)/selftest/7_eco.log; exit 1; }
-	@echo "refused as expected ($$(grep -o 'eco: no free .*' $(ECO_BUILD)/selftest/7_eco.log | head -1))"
+	@grep -q "no free sg13g2_nand4_1 within 250 um of .* for read_four_inputs" $(ECO_SELFTEST_BUILD)/7_eco.log \
+		|| { echo "the ECO stage failed without naming the missing cell"; tail -5 $(ECO_SELFTEST_BUILD)/7_eco.log; exit 1; }
+	@echo "refused as expected ($$(grep -o 'eco: no free .*' $(ECO_SELFTEST_BUILD)/7_eco.log | head -1))"

@@ -95,6 +95,12 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]

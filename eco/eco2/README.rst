@@ -2,11 +2,19 @@ ECO 2: STATUS[13] from spare cells, scan_en timed
 ==================================================
 
 ECO 2 turns release 2.2 into release 2.3 on release 2.2's routed layout, in
-the metal layers alone. Release 2.2's RTL, model, testbench, constraints
-and flow stages stay as they are. The changes are patches here, applied by
-``make eco-src`` to a copy in ``build/eco2/src``, and a change list that
-the flow's ECO stage (``flow/eco.tcl``) applies to release 2.2's routed
-database with spare cells of the ECO reserve.
+the metal layers alone. Its patches now stand in the RTL, model, testbench
+and shift constraints, so no make target applies them any longer. The
+patches, the change list, the ECO's sign-off configuration
+(``dpd_adapt_eco2.toml`` here, in ``signoff/`` at that commit) and
+``tools/eco.mk`` run at commit d41b155, whose ``make signoff`` rebuilds
+release 2.2, applies ECO 2 and signs off both layouts. The rest of this
+page describes them as they run there.
+
+Release 2.2's RTL, model, testbench, constraints and flow stages stay as
+they are. The changes are patches here, applied by ``make eco-src`` to a
+copy in ``build/eco2/src``, and a change list that the flow's ECO stage
+(``flow/eco.tcl``) applies to release 2.2's routed database with spare
+cells of the ECO reserve.
 
 The change request
 ------------------
