@@ -62,8 +62,8 @@ whose start did not see CONTROL[1] set (Registers), indices 0
 to 17 are sent in ascending order, one per cycle while the engine is not
 stalled, with ``coef_valid`` high for exactly one cycle per index. A stall
 between two indices inserts cycles with ``coef_valid`` low.
-``coef_index``, ``coef_i`` and ``coef_q`` are held when ``coef_valid`` is
-low and carry no meaning then.
+``coef_index``, ``coef_i`` and ``coef_q`` carry no meaning while
+``coef_valid`` is low, and can take the next index during a stall.
 
 Ring packets
 ------------
@@ -77,7 +77,9 @@ cmd       kind             meaning
 3'b000    read request     read the word at addr
 3'b001    write request    write data to the word at addr
 3'b100    response, ok     data is the read data, or the written data
-3'b101    response, busy   the access was refused and had no effect
+3'b101    response, busy   the access was refused and had no effect,
+                           but for the COMMAND bits that were not
+                           refused
 3'b110    response, error  address unmapped, or the core is in reset
 ========= ================ ===========================================
 
@@ -87,15 +89,27 @@ every other packet unchanged, two cycles after it arrived. A request that
 it owns is answered by one response packet with the request's address.
 
 * If a transfer is already open, the request is turned into a busy
-  response in place (two cycles later).
+  response in place (two cycles later). A transfer is closed once its
+  response has left the node, so a later request is not answered busy for
+  it.
 * If the core is in reset, it is turned into an error response in place.
 * Otherwise the request is removed from the ring, it crosses to the core,
-  and the response is sent later in the first cycle that has no packet to
-  forward. A register access is answered about 12 ``ring_clk`` cycles
-  after the request, and a memory access one core cycle later.
+  and the response is sent later in the first cycle that brings no packet
+  to forward or to answer in place. With free cycles and at the rated
+  clocks, the response leaves 8 to 9 ``ring_clk`` cycles after the request
+  stood on ``ring_in``, 9 to 10 for a half-0 memory access that is
+  performed or an abort, and 10 to 11 for an abort of a halted block.
+  The response waits as long as every cycle brings a packet to forward or
+  to answer in place, so the ring's masters must leave free cycles.
 
-While ``ring_rst_n`` is low, or until the synchronized ring reset has
-released, ``ring_out_valid`` is low and ``ring_in`` is ignored.
+While ``ring_rst_n`` is low and on the first two ``ring_clk`` edges after it
+rises, ``ring_out_valid`` is low and ``ring_in`` is ignored. A request taken
+on the third edge is answered error, because the node has not yet
+synchronized the core's reset state. After ``core_rst_n`` rises, a request
+taken on one of the first four ``ring_clk`` edges can still be answered
+error at the rated clocks, because the core reports that it is ready six
+``core_clk`` cycles after the rise and the node synchronizes that in two
+``ring_clk`` cycles.
 
 A transfer that is open when ``core_rst_n`` asserts ends with an error
 response, unless the first stage of the node's acknowledge synchronizer has
@@ -119,7 +133,7 @@ local address memory or register      data
 0x200 - 0x2FF observation buffer      word n: ``{obs_i, obs_q}``
 0x300 - 0x37F bin memory              address 0x300 + 2 bin + half
 0x800 - 0x9FF lane 0 bank             address 0x800 + 2 word + half
-0xA00 - 0xBFF lane 1 bank             address 0xA00 + 2 word + half
+0xA00 - 0xBFF lane 1 bank             only with LANES = 2 or 3, else error
 0xC00 - 0xDFF lane 2 bank             only with LANES = 3, else error
 ============= ======================= =====================================
 
@@ -129,10 +143,16 @@ half 0 reads the whole word and keeps its upper bits in a read-holding
 register, and a read of half 1 returns that register without a memory
 access. A write of half 1 goes to a write-holding register, and a write of
 half 0 writes the whole word from that register and the packet's data.
-Each half-1 access is answered ok. A bank word holds the real part of its
-value in bits 39:20 and the imaginary part in bits 19:0, and bits 47:40 are
-zero. The specification's Lanes and schedule section gives which row and
-column each bank address holds.
+Each half-1 access is answered ok. One read-holding and one write-holding
+register serve every memory, so a half-1 read returns the upper bits of the
+last half-0 read, and a half-0 write takes the data of the last half-1
+write, whatever their addresses. A bank word holds the real part of its
+value in bits 39:20 and the imaginary part in bits 19:0. Bits 47:40 are
+zero in words that the engine writes, and the engine ignores them. A ring
+write stores them from bits 15:8 of half 1. The specification's Lanes and
+schedule section gives which row and column each bank address holds. Bank
+addresses beyond a lane's words are not used by the engine and keep what
+the ring writes.
 
 Registers
 ---------
@@ -150,10 +170,12 @@ address       name          access reset        content
 0x005         LAMBDA        RW     0xFD71       [15:0] forgetting factor, unsigned Q0.16
 0x006         D_INIT        RW     0x0040_0000  initial diagonal, unsigned, 20 fraction bits
 0x007         BLOCKS        R      0            [15:0] blocks completed, wraps
-0x008         UPDATE_CYCLES R      0            [15:0] longest update of the last block
+0x008         UPDATE_CYCLES R      0            [15:0] longest update of the last block that
+                                                ended done, stall cycles not counted
 ============= ============= ====== ============ ==============================================
 
-Unused register bits read 0 and ignore writes. OBS_DELAY, LAMBDA and D_INIT
+Unused register bits read 0 and ignore writes. A write to a read-only
+register is answered ok and changes nothing. OBS_DELAY, LAMBDA and D_INIT
 are copied at each start, so a write during a block takes effect at the
 next one.
 
@@ -168,8 +190,12 @@ but ``coef_valid`` stays low for the whole block and ``coef_index``,
 UPDATE_CYCLES and the factor and weights in the lane banks end as after a
 normal block, so the firmware can read the weights over the ring (bank
 address map) and then start a block with the bit clear to send them.
-Halt (CONTROL[0]) still acts at once. The reset value is 0, which gives
-release 1.0's behaviour.
+The reset value is 0, which gives release 1.0's behaviour.
+
+Halt (CONTROL[0]) still acts at once. A start written while halted arms the
+capture when the halt clears. An abort or a missing valid while halted sets
+aborted or capture_error at once. The phase returns to idle when the halt
+clears, and an abort sets factor_uninitialized then.
 
 STATUS:
 
@@ -183,11 +209,13 @@ bit  name                     meaning
 5    capture_error            sticky, a block ended on a missing valid
 6    start_refused            sticky, a start came while a block was running
 7    bin_overflow             sticky, a sample met a full bin
-8    aborted                  sticky, a block was ended by the abort command
-9    factor_uninitialized     the next start initializes the factor
+8    aborted                  sticky, an abort command was written
+9    factor_uninitialized     the next block that reaches its prologue
+                              initializes the factor
 10   bins_uninitialized       the next start clears the bins
 11   clearing_bins            the bin memory is being cleared
-12   halted                   the halt bit holds the engine
+12   halted                   CONTROL[0] is set, in every phase, idle
+                              included
 13   coefficients_held        the last block that ended done held its
                               coefficients (from release 2.3)
 ==== ======================== ================================================
@@ -226,12 +254,13 @@ halt during a block that holds       unchanged while halted; the block sets the 
 ==================================== ==============================================
 
 The COMMAND bits act in this order within one write: clear status, abort,
-clear bins, start. Start with initialize also initializes the factor. A
-start while a block is in progress is answered busy and sets
-start_refused. Clear bins while binning runs or bins clear is answered
-busy. Abort in any phase ends the block, sets aborted and
-factor_uninitialized, and returns to idle. Clear status clears the sticky
-bits 4 to 8.
+clear bins, start. Start with initialize also initializes the factor.
+Initialize without start has no effect. A start while a block is in
+progress is answered busy and sets start_refused. Clear bins while binning
+runs or bins clear is answered busy. A write whose start or clear bins is
+refused is answered busy, and its other bits act all the same. Abort in any
+phase, idle included, sets aborted and factor_uninitialized, ends the block
+in progress and returns to idle. Clear status clears the sticky bits 4 to 8.
 
 Requests that meet
 ------------------
@@ -264,9 +293,9 @@ abort during the coefficient write-out          no further index is sent, done s
 abort when the start saw CONTROL[1] set         the block ends as one without the bit does, and no
                                                 index is sent
 missing valid when the start saw CONTROL[1] set capture_error as without the bit, no index is sent,
-                                                and done, BLOCKS, the bins and the factor are
-                                                unchanged, so the next start continues from the
-                                                factor
+                                                and done, BLOCKS and the factor are unchanged, as
+                                                are the bins but for the clear that a start after
+                                                a core reset makes
 ring reset alone while CONTROL[1] is set        every register keeps its value, a block whose start
                                                 saw the bit runs on and ends done without sending,
                                                 and the next start copies CONTROL[1] as usual

@@ -26,17 +26,21 @@ phase       work                                                         cycles
 =========== ============================================================ ===================
 capture     256 reference and 256 observation samples into the buffers   258 + obs_delay
 binning     power bins of all 256 sample pairs, one pair per 2 cycles    525
-prologue    delay line filled, one pass over the banks for the first     430
+prologue    delay line filled, one pass over the banks for the first     232 + 198
             inner products, or the initialization pass
 update      251 inverse QR-RLS updates (samples 5 to 255)                251 x 198
 coefficient 18 weights narrowed to Q2.14 on the coefficient port         23
 =========== ============================================================ ===================
 
-With LANES = 2 and no stall, coefficient 0 leaves exactly
-50,916 + ``obs_delay`` cycles after reference word 0, and a block takes
-0.36 ms. The factor, diagonal and weights are kept from block to block,
-so the fit improves over blocks. The bins accumulate until the ring clears
-them.
+With LANES = 2 and no stall, coefficient 0 leaves exactly 50,916 +
+``obs_delay`` cycles after reference word 0 (93,756 + ``obs_delay`` at
+LANES = 1 and 36,804 + ``obs_delay`` at LANES = 3), and a block takes 0.36
+ms. One update takes 368 cycles at LANES = 1 and 142 at LANES = 3, and the
+prologue takes 232 cycles and one update's length at every LANES. A clear
+bins accepted in the last 64 cycles of capture delays binning, and so the
+block, until the clear has ended. The factor, diagonal and weights are kept
+from block to block, so the fit improves over blocks. The bins accumulate
+until the ring clears them.
 
 Units
 -----
@@ -216,9 +220,9 @@ Initialization
 ~~~~~~~~~~~~~~
 
 Initialization sets every U_ij and every weight to 0 and every D_j to the
-value of the D_INIT register (default 4.0, that is P = 4 I). It runs on the
-first start after a core reset or after an abort, and on a start with the
-initialize bit set.
+value of the D_INIT register (default 4.0, that is P = 4 I). It runs in the
+first block after a core reset or an abort that reaches its prologue, and
+in a block started with the initialize bit set.
 
 Convergence
 ~~~~~~~~~~~
@@ -456,7 +460,9 @@ the old word comes before the previous write lands, so the pending sum is
 forwarded and every pair is counted exactly once.
 
 A start after a core reset clears all 64 words during capture, and so does
-the clear-bins command (64 cycles) when binning is not running.
+the clear-bins command (64 cycles) when binning is not running. The clear
+runs to its end even when the block ends first, on a capture error or an
+abort. Binning starts only once a clear has ended.
 
 Coefficient write-out
 ---------------------
