@@ -49,6 +49,8 @@ module dpd_adapt_tb;
   localparam int RESET_RING_CYCLES = 8;
   localparam int FIRST_COEFFICIENT = 50916;
   localparam int PHASE_MARGIN = 12;
+  // from reference word 0 to the start latency's date of an abort taken in the last cycle of capture
+  localparam int CAPTURE_END = 261;
 
   typedef struct packed {
     logic [2:0] cmd;
@@ -1794,6 +1796,295 @@ module dpd_adapt_tb;
       else if (pairs == 0 || pairs == BLOCK) fail($sformatf("abort landed with %0d pairs counted, not in mid-binning", pairs));
     end
     expect_no_coefficients("after aborted blocks");
+    run_capture_end_aborts();
+    run_clear_aborts();
+  endtask
+
+  // where a ring slot's edge falls within the core clock's cycle, as a fraction from its rising edge
+  function automatic real slot_phase(longint slot);
+    real cycles;
+    cycles = (ring_edge_time[ring_cycle] + real'(slot - ring_cycle) * ring_period - core_period / 2.0) / core_period;
+    return cycles - $floor(cycles);
+  endfunction
+
+  // The first slot from first on whose edge lies within 0.004 cycles of a phase. The start latency dates a
+  // request only to the core cycle, and the error of that date depends on the slot's phase, so requests
+  // sent at one phase all carry the same error.
+  function automatic longint slot_at_phase(longint first, real phase);
+    for (longint slot = first; slot < first + 1000; slot++) begin
+      real distance;
+      distance = slot_phase(slot) - phase;
+      distance = distance - $floor(distance + 0.5);
+      if (distance < 0.004 && distance > -0.004) return slot;
+    end
+    return first;
+  endfunction
+
+  // A block started and ended by an abort whose request the start latency dates lead cycles after reference
+  // word 0. Requests go out at one ring phase, so that aborts aimed alike land alike.
+  task automatic aimed_abort(input int block, input longint lead, input realtime latency, input real phase);
+    int unsigned id;
+    longint target_slot;
+    longint landed;
+    logic [31:0] data;
+    start_block(START);
+    @(posedge ring_clk);
+    #1;
+    target_slot = slot_at_phase(ring_cycle + 40 + longint'(real'(lead) * core_period / ring_period), phase);
+    landed = longint'((ring_edge_time[ring_cycle] + real'(target_slot - ring_cycle) * ring_period + latency - core_period / 2.0) / core_period) + 1;
+    fork
+      begin
+        while (core_cycle < landed - lead - 2) @(negedge core_clk);
+        drive_block(block, 0, -1, 0, -1, 1'b0, 1'b0);
+        if (block_start_cycle != landed - lead) fail($sformatf("stream started at cycle %0d, aimed at %0d", block_start_cycle, landed - lead));
+      end
+      begin
+        packet_t packet;
+        logic [2:0] response;
+        longint slot;
+        longint answer_slot;
+        while (ring_cycle < target_slot - 1) begin
+          @(posedge ring_clk);
+          #1;
+        end
+        packet = '{WRITE, {NODE, COMMAND}, ABORT};
+        send(packet, 1'b1, id);
+        wait_sent(id, slot);
+        if (slot != target_slot) fail($sformatf("abort sent in slot %0d, aimed at %0d", slot, target_slot));
+        wait_response(packet.addr, 300, response, data, answer_slot);
+        if (response !== OK) fail($sformatf("abort aimed %0d cycles after reference word 0 answered %b", lead, response));
+      end
+    join
+  endtask
+
+  // Whether observation word 255 reached the buffer, which the bench overwrote before the block. An abort
+  // that acts before that word leaves the mark.
+  task automatic mark_last_word();
+    write_register(12'h2FF, ~stimulus[2 * BLOCK - 1]);
+  endtask
+
+  task automatic last_word_taken(input int late, output bit taken);
+    logic [31:0] data;
+    read_register(12'h2FF, data);
+    taken = data === stimulus[2 * BLOCK - 1];
+    if (!taken && data !== ~stimulus[2 * BLOCK - 1]) begin
+      fail($sformatf("observation word 255 reads %h after an abort at capture end %0d, neither the block's %h nor the mark", data, late, stimulus[2 * BLOCK - 1]));
+    end
+  endtask
+
+  task automatic clear_all_bins();
+    logic [31:0] status;
+    write_register(COMMAND, CLEAR_BINS);
+    for (int poll = 0; poll < 10; poll++) begin
+      read_status(status);
+      if (!status[CLEARING_BIT]) break;
+    end
+    if (status[CLEARING_BIT] || status[BINS_BIT]) fail($sformatf("status %h after clear bins", status));
+  endtask
+
+  // every bin must read zero; the first that does not is reported with the count
+  task automatic check_bins_zero(input string what);
+    int count;
+    int first;
+    logic [63:0] first_word;
+    count = 0;
+    for (int index = 0; index < BINS; index++) begin
+      logic [63:0] word;
+      read_word(bin_address(index), word);
+      if (word !== 64'h0) begin
+        if (count == 0) begin
+          first = index;
+          first_word = word;
+        end
+        count++;
+      end
+    end
+    if (count != 0) fail($sformatf("%s: %0d of %0d bins not zero, bin %0d is %h", what, count, BINS, first, first_word));
+  endtask
+
+  // Aborts around the last cycle of capture, in which the sequencer has taken capture done and not yet left
+  // the phase. The sweep first finds the first abort that lets observation word 255 in, one cycle before
+  // that last cycle, and then repeats the cycles around it: after each abort the bins must stop changing
+  // once STATUS reads idle, a clear must leave every bin zero, and the next block must bin its own pairs.
+  task automatic run_capture_end_aborts();
+    realtime latency;
+    real phase;
+    logic [31:0] status;
+    logic [31:0] counts [3];
+    logic [31:0] again [3];
+    int watched [3];
+    int changed;
+    int first;
+    bit taken [int];
+    int window;
+
+    measure_latency(latency);
+    @(posedge ring_clk);
+    #1;
+    phase = slot_phase(ring_cycle + 110);
+    watched = '{32, 48, 63};
+    window = 1 << 20;
+    for (int late = -3; late <= 3; late++) begin
+      mark_last_word();
+      aimed_abort(0, CAPTURE_END + late, latency, phase);
+      read_status(status);
+      if (status !== 32'h300) fail($sformatf("status %h after an abort at capture end %0d, expected 300", status, late));
+      foreach (watched[k]) read_register(bin_address(watched[k]), counts[k]);
+      while (core_cycle < block_start_cycle + 3 * BLOCK + 200) @(negedge core_clk);
+      changed = 0;
+      foreach (watched[k]) begin
+        read_register(bin_address(watched[k]), again[k]);
+        if (again[k] !== counts[k]) begin
+          if (changed == 0) first = k;
+          changed++;
+        end
+      end
+      if (changed != 0) begin
+        fail($sformatf("%0d of 3 watched bins changed after STATUS read idle and aborted, abort at capture end %0d, bin %0d from %h to %h",
+                       changed, late, watched[first], counts[first], again[first]));
+      end
+      last_word_taken(late, taken[late]);
+      if (taken[late] && window > late + 1) window = late + 1;
+      if (!taken[late] && window <= late) fail($sformatf("observation word 255 missed at capture end %0d but taken earlier", late));
+      write_register(COMMAND, CLEAR_STATUS);
+    end
+    $display("aborts at the end of capture let the last observation word in from %0d, window %0d", window - 1, window);
+    if (taken[-3] || window > 3) fail("the aborts at the end of capture do not bracket the last observation word");
+
+    // a clear after the abort
+    for (int late = window - 1; late <= window + 1; late++) begin
+      mark_last_word();
+      aimed_abort(0, CAPTURE_END + late, latency, phase);
+      write_register(COMMAND, CLEAR_BINS);
+      check_status(32'h300, 32'hFFFF_F3FF, $sformatf("clear bins after an abort at capture end %0d", late));
+      for (int poll = 0; poll < 10; poll++) begin
+        read_status(status);
+        if (!status[CLEARING_BIT]) break;
+      end
+      check_bins_zero($sformatf("clear bins after an abort at capture end %0d", late));
+      last_word_taken(late, taken[late]);
+      write_register(COMMAND, CLEAR_STATUS);
+    end
+
+    // the next block started at once bins its own pairs alone
+    for (int late = window - 1; late <= window + 1; late++) begin
+      int pairs;
+      int differ;
+      logic [63:0] first_word;
+      clear_all_bins();
+      mark_last_word();
+      aimed_abort(0, CAPTURE_END + late, latency, phase);
+      last_word_taken(late, taken[late]);
+      binning_only_block(0, 0, 3);
+      pairs = 0;
+      differ = 0;
+      for (int index = 0; index < BINS; index++) begin
+        logic [63:0] word;
+        read_word(bin_address(index), word);
+        pairs += int'(word[11:0]);
+        if (word !== expected_bins[index]) begin
+          if (differ == 0) begin
+            first = index;
+            first_word = word;
+          end
+          differ++;
+        end
+      end
+      if (pairs != BLOCK) fail($sformatf("bins count %0d pairs after a block that followed an abort at capture end %0d, expected %0d", pairs, late, BLOCK));
+      if (differ != 0) begin
+        fail($sformatf("%0d of %0d bins differ from the block's own after an abort at capture end %0d, bin %0d is %h, expected %h",
+                       differ, BINS, late, first, first_word, expected_bins[first]));
+      end
+      write_register(COMMAND, CLEAR_STATUS);
+    end
+    check_register(BLOCKS, 32'h0, '1);
+    expect_no_coefficients("after aborts at the end of capture");
+  endtask
+
+  // a command sent in the first slot at a phase, then an abort gap slots after it; both must be taken
+  task automatic command_then_abort(input logic [31:0] command, input int gap, input real phase);
+    int unsigned id;
+    longint first_slot;
+    longint slot;
+    longint answer_slot;
+    logic [2:0] response;
+    logic [31:0] data;
+    packet_t packet;
+    @(posedge ring_clk);
+    #1;
+    first_slot = slot_at_phase(ring_cycle + 2, phase);
+    while (ring_cycle < first_slot - 1) begin
+      @(posedge ring_clk);
+      #1;
+    end
+    packet = '{WRITE, {NODE, COMMAND}, command};
+    send(packet, 1'b1, id);
+    wait_sent(id, slot);
+    if (slot != first_slot) fail($sformatf("command %h sent in slot %0d, aimed at %0d", command, slot, first_slot));
+    wait_response(packet.addr, 300, response, data, answer_slot);
+    if (response !== OK) fail($sformatf("command %h answered %b", command, response));
+    if (answer_slot >= first_slot + gap) fail($sformatf("command %h answered in slot %0d, too late for an abort %0d slots after it", command, answer_slot, gap));
+    while (ring_cycle < first_slot + gap - 1) begin
+      @(posedge ring_clk);
+      #1;
+    end
+    packet = '{WRITE, {NODE, COMMAND}, ABORT};
+    send(packet, 1'b1, id);
+    wait_sent(id, slot);
+    if (slot != first_slot + gap) fail($sformatf("abort sent in slot %0d, aimed at %0d", slot, first_slot + gap));
+    wait_response(packet.addr, 300, response, data, answer_slot);
+    if (response !== OK) fail($sformatf("abort %0d slots after command %h answered %b", gap, command, response));
+  endtask
+
+  // every bin set to a word that is not zero in either half
+  task automatic fill_bins();
+    write_register(bin_address(0) | 12'h1, 32'h5A5A_A5A5);
+    for (int index = 0; index < BINS; index++) write_register(bin_address(index), 32'hC1EA_0000 | 32'(index));
+  endtask
+
+  // once the clear is through every bin must be zero, unless the bins are still marked uninitialized
+  task automatic check_cleared(input string what);
+    logic [31:0] status;
+    for (int poll = 0; poll < 10; poll++) begin
+      read_status(status);
+      if (!status[CLEARING_BIT]) break;
+    end
+    if ((status & ~(32'h1 << BINS_BIT)) !== 32'h300) fail($sformatf("%s: status %h once the clear is through, expected 300 or 700", what, status));
+    if (!status[BINS_BIT]) check_bins_zero(what);
+  endtask
+
+  // Aborts while the bins clear, by the clear command while idle or with a capture armed, and by the first
+  // start after a core reset. The abort follows the command by gap ring slots: 9 is the first slot in which
+  // the node takes another request, about 28 cycles into the clear, and 18 or 19 reach its last cycles.
+  task automatic run_clear_aborts();
+    real phase;
+    int gaps [3];
+    @(posedge ring_clk);
+    #1;
+    phase = slot_phase(ring_cycle + 2);
+    gaps = '{9, 14, 18};
+    foreach (gaps[k]) begin
+      string what;
+      what = $sformatf("abort %0d slots after clear bins", gaps[k]);
+      fill_bins();
+      if (k == 1) begin
+        start_block(START);
+        what = {what, " with a capture armed"};
+      end
+      command_then_abort(CLEAR_BINS, gaps[k], phase);
+      check_cleared(what);
+      write_register(COMMAND, CLEAR_STATUS);
+    end
+    gaps = '{9, 14, 19};
+    foreach (gaps[k]) begin
+      fill_bins();
+      reset_pulse(1'b1, 1'b0);
+      recover_ring("core reset before a start with an abort in its clear");
+      command_then_abort(START, gaps[k], phase);
+      check_cleared($sformatf("abort %0d slots after the first start after a core reset", gaps[k]));
+      write_register(COMMAND, CLEAR_STATUS);
+    end
+    expect_no_coefficients("after aborts in the clear of the bins");
   endtask
 
   task automatic run_bin_limit();
@@ -2108,6 +2399,43 @@ module dpd_adapt_tb;
     write_register(CONTROL, flipped);
   endtask
 
+  // Blocks aborted two at a time in the prologue's pass or an update, with no block ending done between them.
+  // The second abort runs over consecutive cycles at the first slots of the pass, at slots later in the pass,
+  // or early in the first update.
+  task automatic run_aborted_pairs(input realtime latency);
+    real phase;
+    longint pass;
+    longint updates;
+    longint first [$];
+    longint second [$];
+    int update;
+    update = lanes == 1 ? 368 : lanes == 3 ? 142 : 198;
+    pass = BLOCK + 527 + 232;
+    updates = pass + update;
+    for (int k = 0; k < 6; k++) begin
+      first.push_back(pass + 85);
+      second.push_back(pass + 18 + k);
+    end
+    for (int k = 0; k < 4; k++) begin
+      first.push_back(updates + update + 50);
+      second.push_back(pass + 74 + k);
+    end
+    for (int k = 0; k < 2; k++) begin
+      first.push_back(pass + 85);
+      second.push_back(updates + 50 + k);
+    end
+    @(posedge ring_clk);
+    #1;
+    phase = slot_phase(ring_cycle + 2);
+    write_register(COMMAND, CLEAR_STATUS);
+    foreach (first[k]) begin
+      aimed_abort(0, first[k], latency, phase);
+      check_aborted($sformatf("first of two aborts, aimed %0d cycles after reference word 0", first[k]));
+      aimed_abort(0, second[k], latency, phase);
+      check_aborted($sformatf("second of two aborts, aimed %0d cycles after reference word 0", second[k]));
+    end
+  endtask
+
   // CONTROL[1] copied at each start: held blocks, the next block's coefficients, and writes in every phase
   task automatic run_hold_coefficients();
     logic [31:0] status;
@@ -2127,7 +2455,6 @@ module dpd_adapt_tb;
     write_register(CONTROL, 32'h0);
     check_register(CONTROL, 32'h0, '1);
     measure_latency(latency);
-
     // a held block: every phase runs, nothing leaves, and the banks and bins end as the model's
     write_register(CONTROL, 32'h2);
     foreign_traffic = 1'b1;
@@ -2149,6 +2476,7 @@ module dpd_adapt_tb;
     if (held_cycles > 378 / lanes + 24 || held_cycles == 0) fail($sformatf("longest update of a held block took %0d cycles", held_cycles));
     check_banks(0);
     check_bins(0, 0, BINS - 1);
+    run_aborted_pairs(latency);
 
     // the same block again from an initialized factor and with the bit clear sends what was held, and
     // dates the write-out
@@ -2164,6 +2492,7 @@ module dpd_adapt_tb;
     check_register(BLOCKS, 32'h2, '1);
     read_register(UPDATE_CYCLES, cycles);
     if (cycles !== held_cycles) fail($sformatf("longest update %0d cycles, %0d in the held block", cycles, held_cycles));
+    check_banks(0);
 
     // two chained blocks from cleared bins with writes in every phase. The held one's weights are read
     // over the ring, and the next block, which continues from its factor, must match the model.
@@ -2251,7 +2580,7 @@ module dpd_adapt_tb;
     if (status[2:0] != 3'd0) fail($sformatf("block still in phase %0d", status[2:0]));
   endtask
 
-  // every abort here comes after the held block with the ring reset, the last one to end done
+  // an abort while the last block to end done is one that held its coefficients
   task automatic check_aborted(string what);
     logic [31:0] status;
     read_status(status);

@@ -33,11 +33,13 @@ module datapath_tb;
   int checked_weights = 0;
   int checked_ring = 0;
   int block = 0;
+  bit pulses_checked = 1'b0;
 
   initial begin
     if (!$value$plusargs("trace=%s", trace)) $fatal(1, "no +trace folder");
     if (!$value$plusargs("stalls=%d", stalls)) stalls = 0;
     if (!$value$plusargs("disrupt=%d", disrupt)) disrupt = 0;
+    pulses_checked = disrupt != 1;
     $readmemh({trace, "/ref.hex"}, ref_words);
     $readmemh({trace, "/obs.hex"}, obs_words);
     $readmemh({trace, "/settings.hex"}, settings);
@@ -308,6 +310,7 @@ module datapath_tb;
 
   initial begin
     @(posedge rst_n);
+    wait (pulses_checked);
     if (stalls != 0) begin
       forever begin
         int wait_cycles;
@@ -409,6 +412,61 @@ module datapath_tb;
     ring_writes++;
   endtask
 
+  // Pulses toward capture and binning, which take the abort straight from the register file, must not
+  // leave in the cycle in which abort_seen has risen or after it, until the next start.
+  bit pulse_watch = 1'b0;
+  bit abort_taken = 1'b0;
+  int pulse_cycles = 0;
+  string pulse_case;
+
+  always @(posedge clk) begin
+    if (start) begin
+      abort_taken <= 1'b0;
+    end else if (u_sequencer.abort_seen) begin
+      abort_taken <= 1'b1;
+    end
+    if (pulse_watch && (u_sequencer.abort_seen || abort_taken) && (capture_start || binning_start)) begin
+      errors++;
+      $display("BENCH FAIL: %s: %s while abort_seen is high or after it rose", pulse_case, capture_start ? "capture_start" : "binning_start");
+    end
+    if (pulse_watch && u_sequencer.abort_seen) pulse_cycles++;
+  end
+
+  // a start, or capture done, and an abort in the next running cycle; stalled for halt_cycles before the abort
+  task automatic pulse_then_abort(input bit binning, input int halt_cycles);
+    pulse_case = $sformatf("%s, %0d halted cycles, abort in the next running cycle", binning ? "capture done" : "start", halt_cycles);
+    while (phase != PHASE_IDLE || capture_count >= 0 || binning_count >= 0) @(posedge clk);
+    pulse_cycles = 0;
+    pulse_watch = 1'b1;
+    if (binning) begin
+      start <= 1'b1;
+      @(posedge clk);
+      start <= 1'b0;
+      while (capture_count != (halt_cycles > 0 ? 3 : 0)) @(posedge clk);
+      if (halt_cycles > 0) halt <= 1'b1;
+      while (!capture_done) @(posedge clk);
+    end else begin
+      start <= 1'b1;
+      halt <= halt_cycles > 0;
+      @(posedge clk);
+      start <= 1'b0;
+    end
+    if (halt_cycles > 0) begin
+      repeat (halt_cycles) @(posedge clk);
+      halt <= 1'b0;
+      @(posedge clk);
+    end
+    abort <= 1'b1;
+    @(posedge clk);
+    abort <= 1'b0;
+    repeat (12) @(posedge clk);
+    pulse_watch = 1'b0;
+    if (phase != PHASE_IDLE || pulse_cycles == 0) begin
+      errors++;
+      $display("BENCH FAIL: %s: phase %0d, abort_seen high in %0d watched cycles", pulse_case, phase, pulse_cycles);
+    end
+  endtask
+
   // blocks
   int block_cycles;
 
@@ -417,6 +475,14 @@ module datapath_tb;
     int target;
     int last;
     last = disrupt == 2 ? 1 : 0;
+    if (disrupt == 1) begin
+      pulse_then_abort(1'b0, 0);
+      pulse_then_abort(1'b0, 5);
+      pulse_then_abort(1'b1, 0);
+      pulse_then_abort(1'b1, 5);
+      while (capture_count >= 0 || binning_count >= 0) @(posedge clk);
+      pulses_checked = 1'b1;
+    end
     for (int b = 0; b <= last; b++) begin
       lambda <= settings[b * 3 + 1][15:0];
       d_init <= settings[b * 3 + 2];

@@ -303,12 +303,14 @@ module dpd_binning_tb;
   initial begin
     string path;
     int    blocks;
+    int    clear_offsets [3];
     logic [63:0] unused;
     if (!$value$plusargs("vectors=%s", path)) begin
       $fatal(1, "no +vectors file");
     end
     $readmemh(path, vectors);
     blocks = int'(vectors[0]);
+    clear_offsets = '{0, 31, 63};
     repeat (5) tick();
     rst_n <= 1'b1;
     repeat (3) tick();
@@ -358,6 +360,31 @@ module dpd_binning_tb;
     if (capture_dones != blocks) begin
       $error("%0d captures done for %0d blocks", capture_dones, blocks);
       errors++;
+    end
+
+    // clear command with an abort in its first, a middle and its last cycle, each after a ring write of
+    // every bin. The blocks above leave their last sum in the write data, for the first of them.
+    foreach (clear_offsets[k]) begin
+      for (int index = 0; index < 64; index++) begin
+        ring_access(3'd2, 1'b1, 8'(index), {32'h5A5A_A5A5, 32'hC1EA_0000 | 32'(index)}, unused);
+      end
+      tick();
+      clear_bins <= 1'b1;
+      tick();
+      clear_bins <= 1'b0;
+      repeat (clear_offsets[k]) tick();
+      abort <= 1'b1;
+      tick();
+      abort <= 1'b0;
+      wait (!clearing_bins);
+      for (int index = 0; index < 64; index++) begin
+        logic [63:0] word;
+        ring_access(3'd2, 1'b0, 8'(index), '0, word);
+        if (word != 0) begin
+          $error("abort in cycle %0d of the clear: bin %0d is %h, expected 0", clear_offsets[k], index, word);
+          errors++;
+        end
+      end
     end
 
     // clear command, then every bin reads zero
