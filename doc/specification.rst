@@ -840,6 +840,17 @@ from the final layout by ``make spare-table``.
 Layout targets
 --------------
 
+Release 2.4 is a new layout of release 2.3's function with three faults of
+an abort mended (an abort in the cycle in which capture ends, an abort
+while the bins clear, and the boundary cell's source assertions after an
+abort). It keeps release 2.2's floorplan, pins and flow, and is held to
+release 2.2's targets below and to its goals, power on the workload at
+most 81.07 mW and at most 81,700 synthesized cells, which were set again
+before its first run. The fixes add a few gates to the sequencer and to
+binning. The cell bar leaves 126 cells above release 2.3's kept count of
+81,574, less than the spread of the four synthesis builds (Size), so it
+holds only if the kept build falls about as low as release 2.3's.
+
 Release 2.2 keeps release 2.1's floorplan and pins and must meet every
 limit and goal of the sign-off configuration, and these targets of its
 own, which were set before its first run and are not loosened later.
@@ -895,10 +906,10 @@ Its budget is that of ``scan_in``. It arrives at most 10 ns and at least
 buffer tree therefore has 40 - 10 - 0.2 = 29.8 ns, less the setup time
 of the scan-enable pin, to reach every scan flop's ``SCE`` and every clock
 gate's ``SCE``. A change that arrives with the clock edge must not reach a
-scan-enable pin before that edge's hold time has passed. Release 2.3 times
-these paths, setup and hold, in its shift mode, which no longer holds
-``scan_en`` at 1 by case analysis. Release 2.2's shift mode holds it at 1
-and does not time it. Because the port has a budget against each clock,
+scan-enable pin before that edge's hold time has passed. The shift mode
+times these paths, setup and hold, from release 2.3 on. Release 2.2's
+shift mode held ``scan_en`` at 1 by case analysis and did not time it.
+Because the port has a budget against each clock,
 the timer also launches it against one clock into the other clock's pins.
 Those launches are not crossings of the design, so they are bounded by one
 shift period rather than by the crossing's half period, and every

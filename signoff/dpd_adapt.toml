@@ -173,9 +173,10 @@ built = "build/flow/views/dpd_adapt_shift_slow.lib"
 committed = "views/dpd_adapt_shift_fast.lib"
 built = "build/flow/views/dpd_adapt_shift_fast.lib"
 
-# own targets of release 2.2, set before its first run (specification, Layout targets): power below
-# release 2.1's 80.68 mW (run 121) plus the ECO reserve's bound of 0.40 mW, and no more synthesized cells
-# than release 2.1's 81,679, or 81,700 with the fix of an abort in the coefficient write-out (design review, H-1)
+# own targets of release 2.2, set before its first run and set again for release 2.4 before its first run
+# (specification, Layout targets): power below release 2.1's 80.68 mW (run 121) plus the ECO reserve's bound
+# of 0.40 mW, and no more synthesized cells than release 2.1's 81,679, or 81,700 with the fix of an abort in
+# the coefficient write-out (design review, H-1)
 [[goal]]
 figure = "power_mw"
 max = 81.07
