@@ -216,6 +216,7 @@ module dpd_adapt #(
     .scan_en           (scan_en),
     .stall_q           (stall_q),
     .block_start       (block_start),
+    .aborted           (aborted),
     .lambda            (lambda),
     .d_init            (d_init),
     .factor_initialize (factor_initialize),

@@ -379,12 +379,14 @@ module dpd_binning (
       memory_enable_q <= 1'b0;
       memory_write_q <= 1'b0;
       write_pending_q <= 1'b0;
+      // the clear runs on through an abort, so its write goes out in the abort's cycle too
       if (abort_now) begin
         forward_q <= 1'b0;
-      end else if (stage_valid_q[4]) begin
+      end
+      if (stage_valid_q[4] & ~abort_now) begin
         memory_enable_q <= 1'b1;
         memory_addr_q <= bin_index;
-      end else if (sum_stage) begin
+      end else if (sum_stage & ~abort_now) begin
         memory_enable_q <= 1'b1;
         memory_write_q <= 1'b1;
         memory_addr_q <= sum_bin_q;
@@ -409,7 +411,7 @@ module dpd_binning (
 
   clock_gate u_memory_data_gate (
     .clk         (clk),
-    .enable      (~stall_q & ~abort_now & ~stage_valid_q[4] & (sum_stage | clearing_q)),
+    .enable      (~stall_q & ~stage_valid_q[4] & ((sum_stage & ~abort_now) | clearing_q)),
     .test_enable (scan_en),
     .gated_clk   (memory_data_clk)
   );

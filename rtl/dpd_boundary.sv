@@ -8,6 +8,7 @@ module dpd_boundary
   input  logic                 scan_en,
   input  logic                 stall_q,
   input  logic                 block_start,
+  input  logic                 aborted,
   input  logic [15:0]          lambda,
   input  logic [31:0]          d_init,
   input  logic                 factor_initialize,
@@ -359,11 +360,28 @@ module dpd_boundary
     p_first <= p_value;
   end
 
-  // update parity of each table entry, for the assertions below: an early column belongs to the next update
+  // update parity of each table entry, for the assertions below: an early column belongs to the next update.
+  // an abort can leave early columns written for an update that never starts, so each prologue starts the
+  // bookkeeping afresh
   logic current_parity;
+  logic params_zero_q;
+  logic prologue_begin;
 
   always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
+      params_zero_q <= 1'b0;
+    end else begin
+      params_zero_q <= params_zero;
+    end
+  end
+
+  assign prologue_begin = params_zero & ~params_zero_q;
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_parity <= 1'b0;
+      param_written <= '0;
+    end else if (prologue_begin) begin
       current_parity <= 1'b0;
       param_written <= '0;
     end else begin
@@ -421,6 +439,8 @@ module dpd_boundary
 
   always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
+      gain_written <= '0;
+    end else if (prologue_begin) begin
       gain_written <= '0;
     end else if (age_valid[2] && job_has_column) begin
       gain_written[age_index[2]] <= (age_index[2] <= 5'(early_columns(LANES))) ^ current_parity;
@@ -802,12 +822,13 @@ module dpd_boundary
     assign lane_param[lane*48 +: 48] = repeat_param[lane];
 
     // every parameter is in the table before a lane takes it
-    // the verdicts wait for the next edge, because a reset held from power-up shows on rst_n only after the first edge
+    // the verdicts wait for the next edge, because a reset held from power-up shows on rst_n only after the first edge.
+    // the slot that an abort cuts takes its v in the cycle after, for a word that is never issued
     assert property (@(posedge run_clk) disable iff (!rst_n)
                      !params_zero && slot_valid[lane] && param_written[column] != current_parity |=> 1'b0)
       else $error("lane %0d: p_%0d taken before it was formed", lane, $past(column));
     assert property (@(posedge run_clk) disable iff (!rst_n)
-                     !params_zero && second_q[lane] && second_index != NO_ROW && gain_written[second_index] != current_parity |=> 1'b0)
+                     !params_zero && !aborted && second_q[lane] && second_index != NO_ROW && gain_written[second_index] != current_parity |=> 1'b0)
       else $error("lane %0d: v_%0d taken before it was formed", lane, $past(second_index));
   end
 

@@ -252,9 +252,10 @@ module dpd_sequencer
     end
   end
 
+  // capture and binning take the abort a cycle before abort_seen, so a start registered in that cycle is dropped
   assign block_start = block_start_q & ~stall_q;
-  assign capture_start = capture_start_q & ~stall_q;
-  assign binning_start = binning_start_q & ~stall_q;
+  assign capture_start = capture_start_q & ~stall_q & ~abort_seen;
+  assign binning_start = binning_start_q & ~stall_q & ~abort_seen;
   assign block_done = block_done_q & ~stall_q;
   assign aborted = aborted_q & ~stall_q;
   assign factor_initialize = factor_initialize_q;

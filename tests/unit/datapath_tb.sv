@@ -145,7 +145,7 @@ module datapath_tb;
 
   dpd_boundary #(.LANES(LANES)) u_boundary (
     .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .stall_q (stall_q),
-    .block_start (block_start), .lambda (lambda), .d_init (d_init),
+    .block_start (block_start), .aborted (aborted), .lambda (lambda), .d_init (d_init),
     .factor_initialize (factor_initialize), .update_start (update_start), .sample (sample),
     .params_zero (params_zero), .sum_read (sum_read), .sum_column (sum_column),
     .inner_sum (inner_sum), .boundary_term (boundary_term),
