@@ -33,9 +33,9 @@ read_sdc -read_dir /opt/signoff $sdc
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
 # the inner stages only guide the equivalence check, and the netlist is the same with or without them
-# the mapping depends on the order in which gates are met, by up to 2% of the cells, and any change of the
-# RTL draws it anew: four builds from seeds 0 to 3, keeping the best by period and area, hold that spread
-synthesize -effort medium -tries 4 -stages $reports/stages
+# high effort also builds at medium effort and keeps the better by period and area. Four medium builds of
+# release 2.4's RTL, from seeds 0 to 3, left 81,781 to 82,121 cells and the high build 80,758 (specification, Size)
+synthesize -effort high -tries 1 -stages $reports/stages
 
 report_results > $reports/results.txt
 report_cell_usage > $reports/cell_usage.txt
