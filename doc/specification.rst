@@ -81,22 +81,27 @@ would come nearer 33,000 but leaves four SRAMs, and the requirements ask for
 five, so LANES stays 2 and the planned size of the block is corrected to
 87,000 cells. Nothing was added or removed to reach a size.
 
-Synthesis maps the RTL four times, from seeds 0 to 3, and keeps the build
-that rates best by period and area, because the mapping depends on the
-order in which gates are met and any change of the text draws it anew.
-The four builds differ by up to 450 cells (0.6%):
+Synthesis maps the RTL at high effort, which also maps it at medium
+effort and keeps the build that rates better by period and area. At medium
+effort the mapping depends on the order in which gates are met, and any
+change of the text draws it anew, so four builds from seeds 0 to 3 differ
+by up to 450 cells (0.6%):
 
-===================== ======== ======== ======== ========
-RTL                   seed 0   seed 1   seed 2   seed 3
-===================== ======== ======== ======== ========
+===================== ======== ======== ======== ======== ========
+RTL                   seed 0   seed 1   seed 2   seed 3   high
+===================== ======== ======== ======== ======== ========
 release 2.2           82,059   82,041   81,945   81,608
 release 2.3 (ECO 2)   81,817   81,938   81,864   81,574
-===================== ======== ======== ======== ========
+release 2.4           81,781   81,904   82,121   81,965   80,758
+===================== ======== ======== ======== ======== ========
 
-Seed 3 was kept in both. A cell count that is written for a fix before its
-first run must allow for this spread, since the kept build can fall
-anywhere within it. The count of 81,700 for the fix of H-1 (Layout targets)
-was written without it, and only the best of the four builds met it.
+Releases 2.2 and 2.3 kept the best of the four medium builds (seed 3 in
+both). For release 2.4 none of the four met its bar of 81,700 cells, and
+neither did a medium build for area (81,792), so synthesis runs at high
+effort from release 2.4. A cell count that is written for a fix before its
+first run must allow for the spread, since the kept build can fall
+anywhere within it. The counts of 81,700 for the fix of H-1 and for
+release 2.4 (Layout targets) were written without it.
 
 Number formats
 --------------
