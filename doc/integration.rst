@@ -3,19 +3,18 @@ Integration notes
 
 ``dpd_adapt`` is delivered as a hard macro for the SoC top. This document
 gives what the top owner needs to place, connect, time and test it. The
-current release is 2.3, release 2.2's layout with ECO 2. The figures come
-from the release runs recorded in runs/ (run 142 for release 2.3, run 138
-for release 2.2) and are slow-corner figures unless stated.
+current release is 2.4, a new layout of release 2.3's function with three
+faults of an abort mended. The figures come from the release runs recorded
+in runs/ (run 150 for release 2.4, run 142 for release 2.3) and are
+slow-corner figures unless stated.
 
 Views
 -----
 
-The abstract and the timing models of both modes of release 2.3 are
-released in ``views/2.3/``, and those of release 2.2 in ``views/``. Sign-off
-compares each set with the one just built from its routed layout, by
-``make eco-views`` for release 2.3 and ``make views`` for release 2.2. The
-GDS, netlist, parasitics and constraints are build products in
-``build/eco2/final/views`` and ``build/flow/views``. Each released view
+The abstract and the timing models of both modes of release 2.4 are
+released in ``views/``. Sign-off compares each with the one just built
+from the routed layout by ``make views``. The GDS, netlist, parasitics and
+constraints are build products in ``build/flow/views``. Each released view
 starts with a comment line that names the target that wrote it.
 
 ================================ ======== ===========================================
@@ -58,9 +57,9 @@ hold ``scan_en`` and ``test_mode`` low, and serve the top's functional
 timing. The shift models (``dpd_adapt_shift_slow.lib`` and
 ``dpd_adapt_shift_fast.lib``, from release 2.2) hold ``test_mode`` high, as
 the block's shift constraints do, and serve the top's scan shift mode.
-Release 2.3's shift models also time ``scan_en``, with setup and hold
-arcs against both clocks, so the top can time its switching between
-shift and capture; release 2.2's hold ``scan_en`` at 1 and have no arc on
+From release 2.3 the shift models also time ``scan_en``, with setup and
+hold arcs against both clocks, so the top can time its switching between
+shift and capture. Release 2.2's held ``scan_en`` at 1 and had no arc on
 it. Only the shift models have clock-to-output arcs on ``scan_out``, which
 is 0 outside test mode. Both sets name the cell ``dpd_adapt``, so a
 session or scene of the top reads one set only. ``test_mode`` has no arc
@@ -76,18 +75,18 @@ models as well, and both sets give the same minimum periods.
 ================================= ============ ============
 shift model figure                slow         fast
 ================================= ============ ============
-``scan_in[7:0]`` setup, worst     -0.820 ns    -0.388 ns
-``scan_in[7:0]`` hold, worst      1.769 ns     0.734 ns
-``scan_in[8]`` setup              0.476 ns     0.158 ns
-``scan_in[8]`` hold               -0.238 ns    -0.062 ns
-``scan_out[7:0]`` clock to output 3.754 ns     1.594 ns
-``scan_out[8]`` clock to output   1.458 ns     0.612 ns
-``core_rst_n`` setup              2.582 ns     1.018 ns
-``ring_rst_n`` setup              1.209 ns     0.496 ns
-``scan_en`` setup, ``core_clk``   11.955 ns    4.684 ns
-``scan_en`` hold, ``core_clk``    1.151 ns     0.549 ns
-``scan_en`` setup, ``ring_clk``   7.624 ns     3.057 ns
-``scan_en`` hold, ``ring_clk``    -1.432 ns    -0.565 ns
+``scan_in[7:0]`` setup, worst     -0.684 ns    -0.349 ns
+``scan_in[7:0]`` hold, worst      1.582 ns     0.692 ns
+``scan_in[8]`` setup              0.246 ns     0.065 ns
+``scan_in[8]`` hold               -0.017 ns    0.028 ns
+``scan_out[7:0]`` clock to output 3.449 ns     1.472 ns
+``scan_out[8]`` clock to output   1.528 ns     0.646 ns
+``core_rst_n`` setup              4.197 ns     1.687 ns
+``ring_rst_n`` setup              0.897 ns     0.353 ns
+``scan_en`` setup, ``core_clk``   9.354 ns     3.669 ns
+``scan_en`` hold, ``core_clk``    0.799 ns     0.404 ns
+``scan_en`` setup, ``ring_clk``   9.172 ns     3.733 ns
+``scan_en`` hold, ``ring_clk``    -1.384 ns    -0.540 ns
 ================================= ============ ============
 
 Figures are at the first point of each table (smallest slew and load),
@@ -95,17 +94,57 @@ the larger of rise and fall and the worst bit, read with the parser of
 ``scripts/view_arcs.py``. In shift mode ``test_mode`` takes the resets past
 their synchronizers to every flop, so their setup figures differ from the
 functional models'; every other arc of the functional models is the same
-in the shift models. The ``scan_en`` rows are release 2.3's. Against the
-40 ns shift period and the 10 ns budgets of the scan ports, every figure
-leaves more than 18 ns. The ``scan_en`` setup against ``core_clk`` is the
-delay of its buffer tree to the farthest lane, about 13.4 ns at the slow
-corner, less the clock's insertion delay.
+in the shift models. Against the 40 ns shift period and the 10 ns budgets
+of the scan ports, every figure leaves more than 20 ns. The ``scan_en``
+setup against ``core_clk`` is the delay of its buffer tree to the farthest
+scan-enable pin less the clock's insertion delay there.
 
 Releases
 --------
 
+Release 2.4 is a new layout of release 2.3's function, with release 2.2's
+floorplan and pins. Its views are in ``views/``.
+
+What changes for the top from release 2.3 to 2.4:
+
+* Nothing at the pins or in the outline (``make check-drop-in`` compares
+  the abstract with release 1.1's).
+* The function is release 2.3's but for three cases of an abort, in which
+  the block now keeps the interface specification: an abort in the last
+  cycle of capture ends the block with no binning, and an abort while the
+  bins clear leaves every bin zero once the clear is through (release
+  notes).
+* Timing arcs moved, because the netlist, the placement and the clock
+  trees are new. Taking each arc at the first point of its tables and the
+  larger of rise and fall, 197 of the slow model's 354 arcs moved by more
+  than 0.1 ns from release 2.3, and 55 of the fast model's. The largest at
+  the slow corner:
+
+  ==================================== ============ ============ ===========
+  arc (slow corner)                    release 2.3  release 2.4  change
+  ==================================== ============ ============ ===========
+  ``ref_valid`` hold                   1.495 ns     1.152 ns     -0.343 ns
+  ``core_clk`` minimum period          6.550 ns     6.879 ns     +0.329 ns
+  ``ref_valid`` setup                  -1.035 ns    -0.713 ns    +0.322 ns
+  ``coef_valid`` clock to output       3.921 ns     4.216 ns     +0.296 ns
+  ``ref_q`` setup, worst               -0.852 ns    -0.585 ns    +0.267 ns
+  ``ring_out_data`` clock to output    1.542 ns     1.805 ns     +0.263 ns
+  ``core_clk`` min clock tree path     1.847 ns     1.600 ns     -0.246 ns
+  ``ring_clk`` minimum period          6.310 ns     6.092 ns     -0.218 ns
+  ``core_clk`` max clock tree path     2.312 ns     2.104 ns     -0.209 ns
+  ``core_rst_n`` setup                 -1.581 ns    -1.384 ns    +0.197 ns
+  ==================================== ============ ============ ===========
+
+  The ``core_clk`` tree is about 0.21 ns earlier at the block's pin, which
+  the top's tree must allow for; every port still meets its budget in
+  sign-off, which times the ports against the clock as the tree delivers
+  it.
+* Every ``core_clk`` chain holds 1,429 or 1,430 flops again, since the
+  register that ECO 2 stitched into chain 5 is now stitched with the rest.
+* Power on the workload falls from 78.519 to 78.026 mW.
+
 Release 2.3 is release 2.2's routed layout with ECO 2, a change in the
-metal layers alone. Its views are in ``views/2.3/``.
+metal layers alone. Its views are in ``views/2.3/`` at commit d41b155.
 
 What changes for the top from release 2.2 to 2.3:
 
@@ -128,7 +167,8 @@ What changes for the top from release 2.2 to 2.3:
 
 Release 2.2 keeps release 2.1's floorplan and pins, fixes an abort in the
 coefficient write-out and adds the ECO reserve and the shift models. Its
-abstract and timing models are in ``views/``. Release 2.1's views are in
+abstract and timing models are in ``views/`` of commit 8b1813f. Release
+2.1's views are in
 ``views/`` of its release commit, a948a70. Release 2.0 (commit a11b33c) is
 not signed off. Releases 1.0 and 1.1 are rebuilt from their release
 commit, 917cc2b (local tag v1.1), where ``make signoff`` lays out both and
@@ -230,16 +270,11 @@ What changed for the top from release 1.1 to 2.1:
 =================================== ============ ================================
 file                                release      content
 =================================== ============ ================================
-views/2.3/dpd_adapt.lef             2.3          abstract
-views/2.3/dpd_adapt_slow.lib        2.3          timing model, slow
-views/2.3/dpd_adapt_fast.lib        2.3          timing model, fast
-views/2.3/dpd_adapt_shift_slow.lib  2.3          timing model of scan shift, slow
-views/2.3/dpd_adapt_shift_fast.lib  2.3          timing model of scan shift, fast
-views/dpd_adapt.lef                 2.2          abstract
-views/dpd_adapt_slow.lib            2.2          timing model, slow
-views/dpd_adapt_fast.lib            2.2          timing model, fast
-views/dpd_adapt_shift_slow.lib      2.2          timing model of scan shift, slow
-views/dpd_adapt_shift_fast.lib      2.2          timing model of scan shift, fast
+views/dpd_adapt.lef                 2.4          abstract
+views/dpd_adapt_slow.lib            2.4          timing model, slow
+views/dpd_adapt_fast.lib            2.4          timing model, fast
+views/dpd_adapt_shift_slow.lib      2.4          timing model of scan shift, slow
+views/dpd_adapt_shift_fast.lib      2.4          timing model of scan shift, fast
 =================================== ============ ================================
 
 Outline and pins
@@ -260,10 +295,11 @@ The block's grid ends in VDD and VSS pins on TopMetal1, vertical straps
 over the whole core. The top connects them from TopMetal2, which carries no
 shape of the block, so the top's own TopMetal2 straps must keep 5 um from
 each other where one is wider than 5 um and they run side by side for over
-50 um. The block draws 78.51 mW on the workload run at the typical corner
-(80.68 mW in release 2.1, 91.0 mW in release 1.1). Its own static drop is
-0.30% of the supply on VDD and 0.28% on VSS with ideal supplies at its pins
-(run 138), so nearly all of the 3% budget is left to the top.
+50 um. The block draws 78.03 mW on the workload run at the typical corner
+(78.51 mW in release 2.2, 80.68 mW in release 2.1, 91.0 mW in release
+1.1). Its own static drop is 0.34% of the supply on VDD and 0.32% on VSS
+with ideal supplies at its pins (run 150), so nearly all of the 3% budget
+is left to the top.
 
 Metal fill and density
 ----------------------
@@ -276,13 +312,13 @@ step of 400 um where the kit has window rules).
 =========== ========== ============ ================== =====================
 layer       density    kit limits   lowest window      rules
 =========== ========== ============ ================== =====================
-Activ       33.6%      35 to 55%    31.9% (25 to 65)   AFil.g, AFil.g1-g3
+Activ       33.5%      35 to 55%    31.7% (25 to 65)   AFil.g, AFil.g1-g3
 GatPoly     21.5%      15% min      no window rule     GFil.g
-Metal1      27.0%      35 to 60%    25.4% (25 to 75)   M1.j, M1.k, M1Fil.h
-Metal2      11.4%      35 to 60%    8.9%  (25 to 75)   M2.j, M2.k, M2Fil.h
-Metal3      14.8%      35 to 60%    12.5% (25 to 75)   M3.j, M3.k, M3Fil.h
-Metal4      15.0%      35 to 60%    11.6% (25 to 75)   M4.j, M4.k, M4Fil.h
-Metal5      12.1%      35 to 60%    8.8%  (25 to 75)   M5.j, M5.k, M5Fil.h
+Metal1      26.9%      35 to 60%    25.1% (25 to 75)   M1.j, M1.k, M1Fil.h
+Metal2      11.3%      35 to 60%    9.2%  (25 to 75)   M2.j, M2.k, M2Fil.h
+Metal3      14.9%      35 to 60%    12.9% (25 to 75)   M3.j, M3.k, M3Fil.h
+Metal4      14.6%      35 to 60%    11.9% (25 to 75)   M4.j, M4.k, M4Fil.h
+Metal5      11.7%      35 to 60%    8.6%  (25 to 75)   M5.j, M5.k, M5Fil.h
 TopMetal1   5.8%       25 to 70%    no window rule     TM1.c, TM1.d
 TopMetal2   0%         25 to 70%    no window rule     TM2.c, TM2.d
 =========== ========== ============ ================== =====================
@@ -290,8 +326,8 @@ TopMetal2   0%         25 to 70%    no window rule     TM2.c, TM2.d
 The top's fill must bring Activ, Metal1 to Metal5 and TopMetal1 inside the
 block's outline up to the kit's minimum, which means about 0.05 mm2 of
 Activ, 0.27 mm2 of Metal1, 0.68 to 0.80 mm2 on each of Metal2 to Metal5
-and 0.65 mm2 of TopMetal1 (``make check-density`` on release 2.2's GDS,
-run 138), spread so that every 800 um window of Metal1 to Metal5 reaches
+and 0.65 mm2 of TopMetal1 (``make check-density`` on release 2.4's GDS,
+run 150), spread so that every 800 um window of Metal1 to Metal5 reaches
 25%. No layer is over its maximum, and GatPoly already meets its
 minimum. Fill on Metal1 to Metal5 inside the outline must keep the kit's
 spacing to the block's wires, which the abstract covers with obstructions,
@@ -303,8 +339,8 @@ Clocks and timing
 ======================= ============ ============ ==================================
 clock                   period       latency      note
 ======================= ============ ============ ==================================
-core_clk                7.14 ns      2.25 ns      0.97 ns at the fast corner
-ring_clk                25 ns        0.55 ns      asynchronous to core_clk
+core_clk                7.14 ns      2.11 ns      0.92 ns at the fast corner
+ring_clk                25 ns        0.66 ns      asynchronous to core_clk
 ======================= ============ ============ ==================================
 
 The port budgets hold against the mean clock arrival at the block's port
@@ -351,7 +387,7 @@ The functional timing models and the released SDC are those of functional mode:
 scan port and ring port, and the functional budgets on the streams and the
 coefficient port. The shift models (Views) carry this mode for the top,
 and sign-off timed shift on the block at all three corners with no
-violation (run 138).
+violation (run 150).
 
 Resets and test
 ---------------
@@ -365,6 +401,7 @@ straight from the pins. ``scan_in[7:0]`` and ``scan_out[7:0]`` are eight
 ``scan_out`` shows each chain's last flop in functional mode and has no
 meaning there. From release 1.1 it is 0 while ``test_mode`` is low. In
 release 1.1 chain 4 holds 1,431 flops, and in release 2.3 chain 5 does.
+In release 2.4 every ``core_clk`` chain holds 1,429 or 1,430 flops.
 From release 2.3 ``scan_en`` is timed in the shift mode with a budget of
 10 ns latest and 0 ns earliest after the mean clock arrival, against both
 clocks (specification, Scan).

@@ -1,6 +1,57 @@
 Release notes
 =============
 
+Release 2.4
+-----------
+
+Release 2.4 of ``dpd_adapt`` is a new layout of release 2.3's function,
+with three faults of an abort mended. It keeps release 2.2's floorplan,
+pins and flow. ECO 2's change, STATUS[13] and the timing of ``scan_en`` in
+the shift mode, now stands in the RTL and the shift constraints, and
+synthesis runs at high effort. Its release run (run 150 in runs/, a clean
+checkout of commit d9c5ca2) ended SIGNOFF PASS (30 checks) with no
+unlisted failure in the own checks' summary, and ``signoff run
+--release`` passed in its checkout (31 checks). The span and
+route overflow targets are still missed and stand in ``signoff/pending``.
+
+What changed:
+
+* An abort that the sequencer takes in the last cycle of capture ends the
+  block with no binning. In release 2.3 binning then ran its 256 pairs
+  behind an idle engine, so the bins changed after STATUS read idle, a
+  clear bins accepted after the abort left bins nonzero, and a block
+  started at once counted 447 pairs in the testbench's case, not 256.
+* An abort while the bins clear, after the clear-bins command or in the
+  first block after a core reset, leaves every bin zero once the clear is
+  through. In release 2.3 the bin that the clear would have written in
+  the abort's cycle kept its word, and after a core reset it kept what
+  the memory held, with bins_uninitialized already clear.
+* The boundary cell's source assertions no longer fire in simulation after
+  two aborted blocks with no block ending done between them. No result
+  was wrong, and the assertions are not synthesized.
+* STATUS[13] and the ``scan_en`` budget of the shift mode are as in
+  release 2.3. Every ``core_clk`` chain holds 1,429 or 1,430 flops again.
+* Synthesis at high effort gives 80,758 cells by the synthesis report,
+  where the best of four medium builds of the same RTL gave 81,781, over
+  the bar of 81,700 (specification, Size).
+* New views in ``views/``. The timing arcs moved with the new layout
+  (integration notes, Releases).
+
+Figures of release 2.4 (run 150): setup +0.038 ns at the slow corner,
+hold +0.015 ns at the fast corner, the shift mode's worst setup +13.732 ns
+at the slow corner, insertion delay 2.266 ns and skew 0.531 ns (the
+project's check), static drop 0.34% (VDD) and 0.32% (VSS), 78.026 mW
+on the workload (release 2.3: 78.519 mW), DRC and LVS clean, 198 update
+cycles, coverage 99.2% of lines and 98.2% of branches, 29 of 30 and 19 of
+20 mutants caught, and 80,753 synthesized cells by sign-off's count. The
+ECO reserve's 77 clusters are unused, with no register more than 200 um
+from a spare flop and no cell more than 208 um from a spare logic cell.
+
+Release 2.4 is delivered with the RTL, model, testbench, constraints and
+flow of this checkout, the views in ``views/`` and the record of its runs
+(``runs/release_2_4.rst``). ECO 2's patches, change list and configuration
+stay in ``eco/eco2/``, and run at commit d41b155.
+
 Release 2.3
 -----------
 
@@ -53,7 +104,7 @@ cycles, coverage 99.2% of lines and 98.2% of branches, 29 of 30 and 19 of
 The remaining reserve still meets its bars: no register is more than
 197 um from an unused spare flop and no cell more than 208 um from an
 unused spare logic cell. The span target stays missed on both layouts
-and is listed for each. Release 2.3 is delivered with:
+and is listed for each. Release 2.3 is delivered with, at commit d41b155:
 
 * release 2.2's RTL, model, testbench, constraints and flow, and ECO 2's
   patches and change list in ``eco/eco2/``, with the flow's metal-only ECO

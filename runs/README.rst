@@ -160,6 +160,9 @@ run commit   stage reached     cells     WNS ns   TNS ns   hold ns  overflow  DR
 145 2c77541  release 2.1, pass 81,679    +0.398   0        +0.056   3         0     1,557,800       eco2.rst
 146 8b1813f  release 2.2, pass 81,603    +0.337   0        +0.051   185       0     1,586,945       eco2.rst
 147 917cc2b  1.0 pass, 1.1 cut 87,300    +0.279   0        +0.045   0         0     1,553,313       eco2.rst
+148 984bfeb  routed, slack     81,781    +0.297   0        +0.060   13        n/a   n/a             release_2_4.rst
+149 d497479  routed, slack     80,758    +0.038   0        +0.015   26        n/a   n/a             release_2_4.rst
+150 d9c5ca2  release 2.4, pass 80,753    +0.038   0        +0.015   26        0     1,578,174       release_2_4.rst
 === ======== ================= ========= ======== ======== ======== ========= ===== =============== =========================
 
 Run 1 was made on the RTL as it stood before its first commit, so its
@@ -273,9 +276,21 @@ signed off release 1.0 and was stopped during the DRC of release 1.1's
 configuration, with every other check of it passed, so that the session's
 work could land; its row gives release 1.0's figures.
 
-``signoff.csv`` holds the main figures of run 142 (equal to run 141's) under ``dpd_adapt`` and
-``dpd_adapt_eco2``, each written by the sign-off command's ``--record``.
-Each release's own figures are in the file at the commit that records its
-release run, not at its release commit: release 1.1's (run 13, under
-``dpd_adapt_eco1``) at 10f349f, release 2.1's (run 121) at 2c77541 and
-release 2.2's (run 138) at 8b1813f.
+Runs 148 to 150 are release 2.4 (``release_2_4.rst``). Run 148 is the
+layout of the mended RTL in the working tree of commit 984bfeb, with the
+best of four medium synthesis builds, and run 149 the same layout from
+synthesis at high effort, in a clean clone and then in the working tree of
+commit d497479. Their cell count is the synthesis report's, their slack
+sign-off's from its slack and electrical checks alone, and their overflow
+that of the route where detailed routing starts. Run 150 is the release
+run from a clean checkout of commit d9c5ca2; its slack, cell count, cell
+area and DRC count are sign-off's.
+
+``signoff.csv`` holds the main figures of run 150 under ``dpd_adapt``,
+written by the sign-off command's ``--record``, beside the rows that the
+configurations of ECO 2 (``dpd_adapt_eco2``, run 142) and ECO 1 wrote
+earlier. Each release's own figures are in the file at the commit that
+records its release run, not at its release commit: release 1.1's (run
+13, under ``dpd_adapt_eco1``) at 10f349f, release 2.1's (run 121) at
+2c77541, release 2.2's (run 138) at 8b1813f and release 2.3's (run 142)
+at a234a0d.
