@@ -44,7 +44,11 @@ binning ran its 256 pairs behind an idle sequencer. The sequencer now
 drops both pulses while ``abort_seen`` is high. The ports reach the
 ``binning_start`` case only. The ``capture_start`` case needs an abort in
 the running cycle after a start, which two ring writes cannot give, so the
-datapath unit testbench drives it.
+datapath unit testbench drives it. The sequencer's other pulse toward
+binning, ``block_start``, which starts the clear of a block after a core
+reset, is left as it is: the sequencer does enter capture in that case
+before the abort returns it to idle, and that clear runs to its end as the
+specification's Binning section says.
 
 An abort while the bins clear. The clear runs to its end through an abort,
 but the bin memory's access registers took the abort first, so the word
@@ -207,9 +211,10 @@ largest span, accumulator and table      845, 816 um      791, 897 um
 gates
 ======================================== ================ ================
 
-Not checked: the window of an abort in the running cycle after a start
-and in the clear's first 26 cycles is driven in the unit testbenches only,
-and the bench's aim at the last cycle of capture is calibrated on this
-RTL (its sweep of seven cycles and its check that the sweep brackets the
-last observation word would show a shift of up to three cycles, but would
-not follow it).
+Not checked: the new top-level cases run at LANES = 2 only, as sign-off's
+bench does, while the datapath unit case runs at LANES = 1, 2 and 3; an
+abort in the running cycle after a start and in the clear's first 26 cycles
+is driven in the unit testbenches only, and the bench's aim at the last
+cycle of capture is calibrated on this RTL (its sweep of seven cycles and
+its check that the sweep brackets the last observation word would show a
+shift of up to three cycles, but would not follow it).
