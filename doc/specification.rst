@@ -101,7 +101,7 @@ neither did a medium build for area (81,792), so synthesis runs at high
 effort from release 2.4. A cell count that is written for a fix before its
 first run must allow for the spread, since the kept build can fall
 anywhere within it. The counts of 81,700 for the fix of H-1 and for
-release 2.4 (Layout targets) were written without it.
+release 2.4 (Layout targets) left no room for it.
 
 Number formats
 --------------
