@@ -1394,6 +1394,56 @@ module dpd_adapt_tb;
     check_register(BLOCKS, 32'd2, '1);
     check_bank_word(0, 0, 1);
     check_bins(0, 0, BINS - 1);
+    halted_commands();
+  endtask
+
+  // starts and aborts written while halted and idle: a start that follows the abort arms the capture when
+  // the halt clears and runs from an initialized factor, a start that the abort follows is dropped
+  task automatic halted_commands();
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [31:0] blocks;
+    string what;
+    read_register(BLOCKS, blocks);
+    for (int single = 0; single < 2; single++) begin
+      what = single ? "abort with start in one write while halted" : "abort, then start, while halted";
+      write_register(COMMAND, CLEAR_STATUS);
+      write_register(CONTROL, 32'h1);
+      if (single) begin
+        expect_access(WRITE, COMMAND, ABORT | START, OK, data);
+      end else begin
+        expect_access(WRITE, COMMAND, ABORT, OK, data);
+        expect_access(WRITE, COMMAND, START, OK, data);
+      end
+      check_status(32'h1100, '1, {what, ", still halted"});
+      write_register(CONTROL, 32'h0);
+      check_status(32'h0301, '1, {what, ", halt cleared"});
+      drive_block(1, 255, -1, 0, -1, 1'b0, 1'b1);
+      wait_coefficients(TERMS, coefficient_start(255) + 1000);
+      check_coefficients(1);
+      wait_idle(40, status);
+      if (status !== 32'h0110) fail($sformatf("%s: status %h after the block, expected 0110", what, status));
+      blocks++;
+      expect_blocks(blocks, what);
+      for (int lane = 0; lane < lanes; lane++) begin
+        for (int choice = 0; choice < 5; choice++) check_bank_word(0, lane, sampled_word(lane, choice));
+      end
+    end
+
+    what = "start, then abort, while halted";
+    write_register(COMMAND, CLEAR_STATUS);
+    write_register(CONTROL, 32'h1);
+    expect_access(WRITE, COMMAND, START, OK, data);
+    expect_access(WRITE, COMMAND, ABORT, OK, data);
+    check_status(32'h1100, '1, {what, ", still halted"});
+    write_register(CONTROL, 32'h0);
+    check_status(32'h0300, '1, {what, ", halt cleared"});
+    drive_block(0, 255, -1, 0, -1, 1'b0, 1'b1);
+    repeat (100) @(negedge core_clk);
+    check_status(32'h0300, '1, {what, ", after the streams"});
+    for (int word = 0; word < 4; word++) check_buffer(1'b0, 1, word);
+    expect_no_coefficients(what);
+    expect_blocks(blocks, what);
   endtask
 
   // collects every response for a while, for the outcomes around a reset

@@ -467,6 +467,73 @@ module datapath_tb;
     end
   endtask
 
+  // Starts and aborts while halted and idle. After the halt clears, one capture_start must leave exactly when
+  // the last of them was a start, and the phase must follow. Register-file spacing is one cycle or more.
+  int capture_starts = 0;
+
+  always @(posedge clk) begin
+    if (capture_start) capture_starts <= capture_starts + 1;
+  end
+
+  task automatic halted_order(input string order, input int gap);
+    bit armed;
+    string name;
+    name = $sformatf("order %s while halted, %0d cycles apart", order, gap);
+    while (phase != PHASE_IDLE || capture_count >= 0 || binning_count >= 0) @(posedge clk);
+    halt <= 1'b1;
+    repeat (3) @(posedge clk);
+    foreach (order[k]) begin
+      start <= order[k] == "s";
+      abort <= order[k] == "a";
+      @(posedge clk);
+      start <= 1'b0;
+      abort <= 1'b0;
+      repeat (gap) @(posedge clk);
+    end
+    armed = order[order.len() - 1] == "s";
+    repeat (4) @(posedge clk);
+    capture_starts = 0;
+    halt <= 1'b0;
+    repeat (12) @(posedge clk);
+    if (capture_starts != int'(armed) || phase != (armed ? PHASE_CAPTURE : PHASE_IDLE) || !factor_uninitialized) begin
+      errors++;
+      $display("BENCH FAIL: %s: %0d capture_start, phase %0d, factor_uninitialized %0d", name, capture_starts, phase, factor_uninitialized);
+    end
+    if (armed) begin
+      abort <= 1'b1;
+      @(posedge clk);
+      abort <= 1'b0;
+    end
+  endtask
+
+  // an abort while halted, and a start from two cycles before the halt clears to two after
+  task automatic start_around_release(input int offset);
+    string name;
+    name = $sformatf("abort while halted, start %0d cycles from the halt's release", offset);
+    while (phase != PHASE_IDLE || capture_count >= 0 || binning_count >= 0) @(posedge clk);
+    halt <= 1'b1;
+    repeat (3) @(posedge clk);
+    abort <= 1'b1;
+    @(posedge clk);
+    abort <= 1'b0;
+    repeat (6) @(posedge clk);
+    capture_starts = 0;
+    for (int cycle = -2; cycle <= 2; cycle++) begin
+      start <= cycle == offset;
+      halt <= cycle < 0;
+      @(posedge clk);
+    end
+    start <= 1'b0;
+    repeat (12) @(posedge clk);
+    if (capture_starts != 1 || phase != PHASE_CAPTURE) begin
+      errors++;
+      $display("BENCH FAIL: %s: %0d capture_start, phase %0d", name, capture_starts, phase);
+    end
+    abort <= 1'b1;
+    @(posedge clk);
+    abort <= 1'b0;
+  endtask
+
   // blocks
   int block_cycles;
 
@@ -474,12 +541,18 @@ module datapath_tb;
   task automatic disrupted_block();
     int target;
     int last;
+    string orders [6] = '{"as", "sa", "asa", "sas", "ass", "saa"};
     last = disrupt == 2 ? 1 : 0;
     if (disrupt == 1) begin
       pulse_then_abort(1'b0, 0);
       pulse_then_abort(1'b0, 5);
       pulse_then_abort(1'b1, 0);
       pulse_then_abort(1'b1, 5);
+      foreach (orders[k]) begin
+        halted_order(orders[k], 0);
+        halted_order(orders[k], 4);
+      end
+      for (int offset = -2; offset <= 2; offset++) start_around_release(offset);
       while (capture_count >= 0 || binning_count >= 0) @(posedge clk);
       pulses_checked = 1'b1;
     end
