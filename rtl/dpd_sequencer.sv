@@ -92,7 +92,9 @@ module dpd_sequencer
 
   assign halted = halt_q & stall_q;
 
-  // incoming events are registered and held through a stall until a running edge takes them
+  // incoming events are registered and held through a stall until a running edge takes them. A held
+  // abort is taken before a held start, so the start waits one more edge behind it, and an abort drops
+  // a start held from before it.
   logic start_seen;
   logic initialize_seen;
   logic abort_seen;
@@ -109,8 +111,8 @@ module dpd_sequencer
       capture_error_seen <= 1'b0;
       binning_done_seen <= 1'b0;
     end else begin
-      start_seen <= start | (start_seen & stall_q);
-      initialize_seen <= (start & initialize) | (initialize_seen & stall_q);
+      start_seen <= start | (start_seen & (stall_q | abort_seen) & ~abort);
+      initialize_seen <= (start & initialize) | (initialize_seen & (stall_q | abort_seen) & ~abort);
       abort_seen <= abort | (abort_seen & stall_q);
       capture_done_seen <= capture_done | (capture_done_seen & stall_q);
       capture_error_seen <= capture_error | (capture_error_seen & stall_q);
