@@ -299,4 +299,10 @@ missing valid when the start saw CONTROL[1] set capture_error as without the bit
 ring reset alone while CONTROL[1] is set        every register keeps its value, a block whose start
                                                 saw the bit runs on and ends done without sending,
                                                 and the next start copies CONTROL[1] as usual
+start and abort written while halted and idle   the later acts when the halt clears. After an abort
+                                                followed by a start, in two writes or in one, the
+                                                engine returns to idle, sets factor_uninitialized
+                                                and then arms the capture, so the block initializes
+                                                the factor. After a start followed by an abort the
+                                                start is dropped and the engine stays idle
 =============================================== =====================================================

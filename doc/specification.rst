@@ -845,16 +845,12 @@ from the final layout by ``make spare-table``.
 Layout targets
 --------------
 
-Release 2.4 is a new layout of release 2.3's function with three faults of
-an abort mended (an abort in the cycle in which capture ends, an abort
-while the bins clear, and the boundary cell's source assertions after an
-abort). It keeps release 2.2's floorplan, pins and flow, and is held to
-release 2.2's targets below and to its goals, power on the workload at
-most 81.07 mW and at most 81,700 synthesized cells, which were set again
-before its first run. The fixes add a few gates to the sequencer and to
-binning. The cell bar leaves 126 cells above release 2.3's kept count of
-81,574, less than the spread of the four synthesis builds (Size), so it
-holds only if the kept build falls about as low as release 2.3's.
+Release 2.5 is a new layout with a change to the sequencer. It keeps
+release 2.2's floorplan, pins and flow, and is held to release 2.2's
+targets below and to the same goals, power on the workload at most
+81.07 mW and at most 81,700 synthesized cells. The change adds a few gates,
+and synthesis runs at high effort, which gave 80,758 cells for release
+2.4, so the cell bar leaves about 940 cells of room.
 
 Release 2.2 keeps release 2.1's floorplan and pins and must meet every
 limit and goal of the sign-off configuration, and these targets of its
