@@ -66,7 +66,7 @@ $(PDN_DEF): $(BUILD)/2_2_pdn.sha256
 # placement with scan chains
 place: $(PLACE_DEF)
 
-$(BUILD)/3_place.sha256: $(PDN_DEF) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl constraints/func.sdc tools/flow.mk FORCE
+$(BUILD)/3_place.sha256: $(PDN_DEF) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl constraints/func.sdc tools/flow.mk FORCE
 	$(call stamp,$(PNR))
 
 $(PLACE_DEF): $(BUILD)/3_place.sha256

@@ -792,12 +792,19 @@ it, with units found by their registers' names as in the floorplan. A
 unit that wins no grid point gets a cluster at its register nearest the
 median of its registers, so every unit's region holds spares: both lane
 tiles, the boundary cell, the basis generator, binning, capture, the
-sequencer and the ring with the register file. The clusters are inserted
-after the chains are stitched on the first global placement, held in place
-through the timing-driven global placement, so that the other cells are
-spread around them, and then released to legalization. A cluster inside a
-lane's tile joins that lane's group first, so that legalization keeps it
-in the tile.
+sequencer and the ring with the register file. These votes are taken on
+the first global placement, and the timing-driven placement can move a
+small unit away from the points that it won there, while the pins hold its
+port registers in place. So a unit with registers at its signal ports also
+gets a cluster at the port register where its registers within 100 um
+outnumber those of the strongest other unit by the most, if by 16 or more.
+That point is moved at least 50 um inside the core and out of the
+keep-outs, and every other point within 80 um of it gives way. The
+clusters are inserted after the chains are stitched on the first global
+placement, held in place through the timing-driven global placement, so
+that the other cells are spread around them, and then released to
+legalization. A cluster inside a lane's tile joins that lane's group
+first, so that legalization keeps it in the tile.
 
 The grid gives 77 clusters on release 2.1's floorplan, that is 1,540 spare
 cells, 1.6% of the 94,996 standard cells placed in release 2.1 (run 121),

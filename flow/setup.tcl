@@ -136,12 +136,14 @@ set place_density 0.62
 set place_options -routability_driven
 
 # ECO reserve: a cluster of spare cells at the centre of each cell of an 11 x 7 grid over the core, moved out of
-# the macros' keep-outs, with a cluster for any unit that wins no grid point
+# the macros' keep-outs, with a cluster for any unit that wins no grid point, and one beside a unit's port
+# registers where they lead the other units by 16 registers or more
 set spare_columns 11
 set spare_rows 7
 set spare_keepout_margin 25.0
 set spare_min_distance 80.0
 set spare_region_radius 100.0
+set spare_anchor_lead 16
 set spare_cluster_rows 4
 set spare_tie_fanout 8
 set spare_mix {

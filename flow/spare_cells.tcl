@@ -100,6 +100,7 @@ set unit_prefixes {
     ring {u_registers. u_ring_node. u_ring_reset.}
 }
 set registers {}
+set register_names {}
 foreach inst [$block getInsts] {
     if {![regexp {^sg13g2_s?dfr} [[$inst getMaster] getName]]} {
         continue
@@ -110,6 +111,7 @@ foreach inst [$block getInsts] {
             if {[string first $prefix $name] == 0} {
                 set box [$inst getBBox]
                 lappend registers [list $unit [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+                lappend register_names $name
             }
         }
     }
@@ -159,6 +161,81 @@ foreach {unit prefixes} $unit_prefixes {
     }
     lappend points $point
     lappend regions $unit
+}
+
+# A unit with registers at its ports also gets a cluster where those registers lead every other unit
+# by the most, since the grid's votes come from the first placement and the timing-driven placement
+# can move a small unit away from them, while the pins hold its port registers. A grid point of
+# another unit within the crowding distance gives way.
+set port_registers [dict create]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [regexp {^(core_clk|ring_clk|core_rst_n|ring_rst_n|scan_|test_mode)} [$bterm getName]]} {
+        continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_s?dfr} [[$inst getMaster] getName]]} {
+            dict set port_registers [string map {\\ ""} [$inst getName]] 1
+        }
+    }
+}
+
+proc spare_lead {unit x y} {
+    global registers spare_region_radius
+    set votes [dict create $unit 0]
+    foreach register $registers {
+        lassign $register other u v
+        if {abs($u - $x) + abs($v - $y) <= $spare_region_radius} {
+            dict incr votes $other
+        }
+    }
+    set rival 0
+    dict for {other count} $votes {
+        if {$other ne $unit && $count > $rival} {
+            set rival $count
+        }
+    }
+    return [expr {[dict get $votes $unit] - $rival}]
+}
+
+set anchor_margin [expr {2 * $spare_keepout_margin}]
+foreach {unit prefixes} $unit_prefixes {
+    set best {}
+    foreach register $registers name $register_names {
+        if {[lindex $register 0] ne $unit || ![dict exists $port_registers $name]} {
+            continue
+        }
+        lassign $register - x y
+        set lead [spare_lead $unit $x $y]
+        if {$best eq {} || $lead > [lindex $best 0]} {
+            set best [list $lead $x $y]
+        }
+    }
+    if {$best eq {} || [lindex $best 0] < $spare_anchor_lead} {
+        continue
+    }
+    lassign $best lead x y
+    set x [expr {min(max($x, $core_x0 + $anchor_margin), $core_x1 - $anchor_margin)}]
+    set y [expr {min(max($y, $core_y0 + $anchor_margin), $core_y1 - $anchor_margin)}]
+    set point [spare_point $x $y]
+    if {$point eq {}} {
+        continue
+    }
+    set kept_points {}
+    set kept_regions {}
+    foreach other $points region $regions {
+        if {abs([lindex $other 0] - [lindex $point 0]) + abs([lindex $other 1] - [lindex $point 1]) >= $spare_min_distance} {
+            lappend kept_points $other
+            lappend kept_regions $region
+        }
+    }
+    set points [concat $kept_points [list $point]]
+    set regions [concat $kept_regions [list $unit]]
+    puts "spare cells: $unit's port registers lead by $lead at ([format %.0f [lindex $point 0]], [format %.0f [lindex $point 1]])"
 }
 
 # rows of sites by height
