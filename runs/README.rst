@@ -163,6 +163,10 @@ run commit   stage reached     cells     WNS ns   TNS ns   hold ns  overflow  DR
 148 984bfeb  routed, slack     81,781    +0.297   0        +0.060   13        n/a   n/a             release_2_4.rst
 149 d497479  routed, slack     80,758    +0.038   0        +0.015   26        n/a   n/a             release_2_4.rst
 150 d9c5ca2  release 2.4, pass 80,753    +0.038   0        +0.015   26        0     1,578,174       release_2_4.rst
+151 0681fa6  routed, slack     80,703    +0.297   0        +0.025   194       n/a   n/a             release_2_5.rst
+152 (16:28)  routed            80,703    +0.512   0        +0.068   2         n/a   n/a             release_2_5.rst
+153 464f5ab  routed, slack     80,703    +0.121   0        +0.064   6         n/a   n/a             release_2_5.rst
+154 50d3f57  release 2.5, pass 80,698    +0.121   0        +0.064   6         0     1,580,680       release_2_5.rst
 === ======== ================= ========= ======== ======== ======== ========= ===== =============== =========================
 
 Run 1 was made on the RTL as it stood before its first commit, so its
@@ -286,11 +290,22 @@ that of the route where detailed routing starts. Run 150 is the release
 run from a clean checkout of commit d9c5ca2; its slack, cell count, cell
 area and DRC count are sign-off's.
 
-``signoff.csv`` holds the main figures of run 150 under ``dpd_adapt``,
+Runs 151 to 154 are release 2.5 (``release_2_5.rst``). Run 151 is the
+layout of the mended RTL with the flow unchanged, in the working tree of
+commit 0681fa6, and runs 152 and 153 add the spare cluster at the port
+registers, run 152 with a first version of the rule that counted the
+supply pins as ports. Run 152 came from a working tree that was never
+committed, so its commit column gives the time. Their cell count is the
+synthesis report's, the
+slack of runs 151 and 153 sign-off's from its slack and electrical checks
+alone, and run 152's the flow's own, since its layout was not kept. Run
+154 is the release run from a clean checkout of commit 50d3f57.
+
+``signoff.csv`` holds the main figures of run 154 under ``dpd_adapt``,
 written by the sign-off command's ``--record``, beside the rows that the
 configurations of ECO 2 (``dpd_adapt_eco2``, run 142) and ECO 1 wrote
 earlier. Each release's own figures are in the file at the commit that
 records its release run, not at its release commit: release 1.1's (run
 13, under ``dpd_adapt_eco1``) at 10f349f, release 2.1's (run 121) at
-2c77541, release 2.2's (run 138) at 8b1813f and release 2.3's (run 142)
-at a234a0d.
+2c77541, release 2.2's (run 138) at 8b1813f, release 2.3's (run 142)
+at a234a0d and release 2.4's (run 150) at 39cfb48.

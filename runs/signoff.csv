@@ -1,18 +1,18 @@
 name,figure,value
 dpd_adapt,bench_update_cycles,198
-dpd_adapt,cell_area_um2,1.57817e+06
+dpd_adapt,cell_area_um2,1.58068e+06
 dpd_adapt,core_area_um2,3.30574e+06
 dpd_adapt,die_area_um2,3.38662e+06
 dpd_adapt,excepted_endpoints,38088
 dpd_adapt,exceptions,17
-dpd_adapt,hold_slack_ns,0.015408
+dpd_adapt,hold_slack_ns,0.064373
 dpd_adapt,max_delays_ns,67.14
 dpd_adapt,period_ns,7.14
-dpd_adapt,power_mw,78.0263
-dpd_adapt,setup_slack_ns,0.038409
-dpd_adapt,synth_cells,80753
+dpd_adapt,power_mw,77.6219
+dpd_adapt,setup_slack_ns,0.12146
+dpd_adapt,synth_cells,80698
 dpd_adapt,timed_endpoints,61597
-dpd_adapt,wire_length_um,6.21312e+06
+dpd_adapt,wire_length_um,6.15823e+06
 dpd_adapt_eco1,bench_update_cycles,198
 dpd_adapt_eco1,cell_area_um2,1.5537e+06
 dpd_adapt_eco1,core_area_um2,3.30574e+06
