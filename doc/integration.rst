@@ -3,15 +3,15 @@ Integration notes
 
 ``dpd_adapt`` is delivered as a hard macro for the SoC top. This document
 gives what the top owner needs to place, connect, time and test it. The
-current release is 2.4, a new layout of release 2.3's function with three
-faults of an abort mended. The figures come from the release runs recorded
-in runs/ (run 150 for release 2.4, run 142 for release 2.3) and are
-slow-corner figures unless stated.
+current release is 2.5, a new layout of release 2.4's function with one
+fault of the sequencer mended. The figures come from the release runs
+recorded in runs/ (run 154 for release 2.5, run 150 for release 2.4) and
+are slow-corner figures unless stated.
 
 Views
 -----
 
-The abstract and the timing models of both modes of release 2.4 are
+The abstract and the timing models of both modes of release 2.5 are
 released in ``views/``. Sign-off compares each with the one just built
 from the routed layout by ``make views``. The GDS, netlist, parasitics and
 constraints are build products in ``build/flow/views``. Each released view
@@ -75,35 +75,77 @@ models as well, and both sets give the same minimum periods.
 ================================= ============ ============
 shift model figure                slow         fast
 ================================= ============ ============
-``scan_in[7:0]`` setup, worst     -0.684 ns    -0.349 ns
-``scan_in[7:0]`` hold, worst      1.582 ns     0.692 ns
-``scan_in[8]`` setup              0.246 ns     0.065 ns
-``scan_in[8]`` hold               -0.017 ns    0.028 ns
-``scan_out[7:0]`` clock to output 3.449 ns     1.472 ns
-``scan_out[8]`` clock to output   1.528 ns     0.646 ns
-``core_rst_n`` setup              4.197 ns     1.687 ns
-``ring_rst_n`` setup              0.897 ns     0.353 ns
-``scan_en`` setup, ``core_clk``   9.354 ns     3.669 ns
-``scan_en`` hold, ``core_clk``    0.799 ns     0.404 ns
-``scan_en`` setup, ``ring_clk``   9.172 ns     3.733 ns
-``scan_en`` hold, ``ring_clk``    -1.384 ns    -0.540 ns
+``scan_in[7:0]`` setup, worst     -0.548 ns    -0.286 ns
+``scan_in[7:0]`` hold, worst      1.529 ns     0.643 ns
+``scan_in[8]`` setup              0.524 ns     0.179 ns
+``scan_in[8]`` hold               -0.276 ns    -0.080 ns
+``scan_out[7:0]`` clock to output 4.233 ns     1.816 ns
+``scan_out[8]`` clock to output   1.412 ns     0.590 ns
+``core_rst_n`` setup              2.517 ns     0.965 ns
+``ring_rst_n`` setup              1.203 ns     0.491 ns
+``scan_en`` setup, ``core_clk``   12.771 ns    5.070 ns
+``scan_en`` hold, ``core_clk``    1.024 ns     0.492 ns
+``scan_en`` setup, ``ring_clk``   11.545 ns    4.632 ns
+``scan_en`` hold, ``ring_clk``    -1.222 ns    -0.480 ns
 ================================= ============ ============
 
-Figures are at the first point of each table (smallest slew and load),
+Figures are those of release 2.5's models (run 154), at the first point of
+each table (smallest slew and load),
 the larger of rise and fall and the worst bit, read with the parser of
 ``scripts/view_arcs.py``. In shift mode ``test_mode`` takes the resets past
 their synchronizers to every flop, so their setup figures differ from the
 functional models'; every other arc of the functional models is the same
 in the shift models. Against the 40 ns shift period and the 10 ns budgets
-of the scan ports, every figure leaves more than 20 ns. The ``scan_en``
+of the scan ports, every figure leaves more than 17 ns. The ``scan_en``
 setup against ``core_clk`` is the delay of its buffer tree to the farthest
 scan-enable pin less the clock's insertion delay there.
 
 Releases
 --------
 
+Release 2.5 is a new layout of release 2.4's function with one fault of
+the sequencer mended, with release 2.2's floorplan and pins. Its views are
+in ``views/``.
+
+What changes for the top from release 2.4 to 2.5:
+
+* Nothing at the pins or in the outline (``make check-drop-in`` compares
+  the abstract with release 1.1's).
+* The function is release 2.4's but for one case: with the engine halted
+  and idle, a start written after an abort now arms the capture when the
+  halt clears, and the block runs from an initialized factor (interface
+  specification, Requests that meet). In release 2.4 the start was
+  dropped although it was answered ok.
+* Timing arcs moved, because the netlist, the placement and the clock
+  trees are new. Taking each arc at the first point of its tables and the
+  larger of rise and fall, 250 of the slow model's 354 arcs moved by more
+  than 0.1 ns from release 2.4, and 84 of the fast model's. The largest at
+  the slow corner:
+
+  ==================================== ============ ============ ===========
+  arc (slow corner)                    release 2.4  release 2.5  change
+  ==================================== ============ ============ ===========
+  ``ring_clk`` minimum period          6.092 ns     7.376 ns     +1.284 ns
+  ``coef_valid`` clock to output       4.216 ns     4.608 ns     +0.392 ns
+  ``obs_valid`` setup                  -0.998 ns    -0.617 ns    +0.381 ns
+  ``ring_out_data`` clock to output    1.805 ns     1.464 ns     -0.341 ns
+  ``ref_q`` hold, worst                1.638 ns     1.306 ns     -0.331 ns
+  ``obs_valid`` hold                   1.392 ns     1.072 ns     -0.320 ns
+  ``ref_valid`` setup                  -0.713 ns    -1.010 ns    -0.297 ns
+  ``scan_in[8]`` setup                 0.246 ns     0.524 ns     +0.278 ns
+  ``ref_valid`` hold                   1.152 ns     1.407 ns     +0.254 ns
+  ``ring_in_cmd`` setup                0.520 ns     0.292 ns     -0.228 ns
+  ==================================== ============ ============ ===========
+
+  The ``core_clk`` tree is about 0.05 ns later at the block's pin (clock
+  tree paths 1.669 to 2.153 ns), and every port still meets its budget in
+  sign-off. In the shift models the ``scan_en`` setup against
+  ``core_clk`` grows by 3.4 ns to 12.8 ns at the slow corner (Views).
+* Every ``core_clk`` chain holds 1,429 or 1,430 flops, as in release 2.4.
+* Power on the workload falls from 78.026 to 77.622 mW.
+
 Release 2.4 is a new layout of release 2.3's function, with release 2.2's
-floorplan and pins. Its views are in ``views/``.
+floorplan and pins. Its views are at commit d9c5ca2.
 
 What changes for the top from release 2.3 to 2.4:
 
@@ -270,11 +312,11 @@ What changed for the top from release 1.1 to 2.1:
 =================================== ============ ================================
 file                                release      content
 =================================== ============ ================================
-views/dpd_adapt.lef                 2.4          abstract
-views/dpd_adapt_slow.lib            2.4          timing model, slow
-views/dpd_adapt_fast.lib            2.4          timing model, fast
-views/dpd_adapt_shift_slow.lib      2.4          timing model of scan shift, slow
-views/dpd_adapt_shift_fast.lib      2.4          timing model of scan shift, fast
+views/dpd_adapt.lef                 2.5          abstract
+views/dpd_adapt_slow.lib            2.5          timing model, slow
+views/dpd_adapt_fast.lib            2.5          timing model, fast
+views/dpd_adapt_shift_slow.lib      2.5          timing model of scan shift, slow
+views/dpd_adapt_shift_fast.lib      2.5          timing model of scan shift, fast
 =================================== ============ ================================
 
 Outline and pins
@@ -295,11 +337,11 @@ The block's grid ends in VDD and VSS pins on TopMetal1, vertical straps
 over the whole core. The top connects them from TopMetal2, which carries no
 shape of the block, so the top's own TopMetal2 straps must keep 5 um from
 each other where one is wider than 5 um and they run side by side for over
-50 um. The block draws 78.03 mW on the workload run at the typical corner
-(78.51 mW in release 2.2, 80.68 mW in release 2.1, 91.0 mW in release
-1.1). Its own static drop is 0.34% of the supply on VDD and 0.32% on VSS
-with ideal supplies at its pins (run 150), so nearly all of the 3% budget
-is left to the top.
+50 um. The block draws 77.62 mW on the workload run at the typical corner
+(78.03 mW in release 2.4, 78.51 mW in release 2.2, 80.68 mW in release
+2.1, 91.0 mW in release 1.1). Its own static drop is 0.34% of the supply
+on VDD and 0.30% on VSS with ideal supplies at its pins (run 154), so
+nearly all of the 3% budget is left to the top.
 
 Metal fill and density
 ----------------------
@@ -312,22 +354,22 @@ step of 400 um where the kit has window rules).
 =========== ========== ============ ================== =====================
 layer       density    kit limits   lowest window      rules
 =========== ========== ============ ================== =====================
-Activ       33.5%      35 to 55%    31.7% (25 to 65)   AFil.g, AFil.g1-g3
+Activ       33.5%      35 to 55%    32.0% (25 to 65)   AFil.g, AFil.g1-g3
 GatPoly     21.5%      15% min      no window rule     GFil.g
-Metal1      26.9%      35 to 60%    25.1% (25 to 75)   M1.j, M1.k, M1Fil.h
-Metal2      11.3%      35 to 60%    9.2%  (25 to 75)   M2.j, M2.k, M2Fil.h
-Metal3      14.9%      35 to 60%    12.9% (25 to 75)   M3.j, M3.k, M3Fil.h
-Metal4      14.6%      35 to 60%    11.9% (25 to 75)   M4.j, M4.k, M4Fil.h
-Metal5      11.7%      35 to 60%    8.6%  (25 to 75)   M5.j, M5.k, M5Fil.h
+Metal1      27.0%      35 to 60%    25.7% (25 to 75)   M1.j, M1.k, M1Fil.h
+Metal2      11.0%      35 to 60%    8.2%  (25 to 75)   M2.j, M2.k, M2Fil.h
+Metal3      14.8%      35 to 60%    12.3% (25 to 75)   M3.j, M3.k, M3Fil.h
+Metal4      14.0%      35 to 60%    10.8% (25 to 75)   M4.j, M4.k, M4Fil.h
+Metal5      12.3%      35 to 60%    8.2%  (25 to 75)   M5.j, M5.k, M5Fil.h
 TopMetal1   5.8%       25 to 70%    no window rule     TM1.c, TM1.d
 TopMetal2   0%         25 to 70%    no window rule     TM2.c, TM2.d
 =========== ========== ============ ================== =====================
 
 The top's fill must bring Activ, Metal1 to Metal5 and TopMetal1 inside the
 block's outline up to the kit's minimum, which means about 0.05 mm2 of
-Activ, 0.27 mm2 of Metal1, 0.68 to 0.80 mm2 on each of Metal2 to Metal5
-and 0.65 mm2 of TopMetal1 (``make check-density`` on release 2.4's GDS,
-run 150), spread so that every 800 um window of Metal1 to Metal5 reaches
+Activ, 0.27 mm2 of Metal1, 0.68 to 0.81 mm2 on each of Metal2 to Metal5
+and 0.65 mm2 of TopMetal1 (``make check-density`` on release 2.5's GDS,
+run 154), spread so that every 800 um window of Metal1 to Metal5 reaches
 25%. No layer is over its maximum, and GatPoly already meets its
 minimum. Fill on Metal1 to Metal5 inside the outline must keep the kit's
 spacing to the block's wires, which the abstract covers with obstructions,
@@ -339,8 +381,8 @@ Clocks and timing
 ======================= ============ ============ ==================================
 clock                   period       latency      note
 ======================= ============ ============ ==================================
-core_clk                7.14 ns      2.11 ns      0.92 ns at the fast corner
-ring_clk                25 ns        0.66 ns      asynchronous to core_clk
+core_clk                7.14 ns      2.05 ns      0.89 ns at the fast corner
+ring_clk                25 ns        0.56 ns      asynchronous to core_clk
 ======================= ============ ============ ==================================
 
 The port budgets hold against the mean clock arrival at the block's port
@@ -387,7 +429,7 @@ The functional timing models and the released SDC are those of functional mode:
 scan port and ring port, and the functional budgets on the streams and the
 coefficient port. The shift models (Views) carry this mode for the top,
 and sign-off timed shift on the block at all three corners with no
-violation (run 150).
+violation (run 154).
 
 Resets and test
 ---------------
@@ -401,7 +443,7 @@ straight from the pins. ``scan_in[7:0]`` and ``scan_out[7:0]`` are eight
 ``scan_out`` shows each chain's last flop in functional mode and has no
 meaning there. From release 1.1 it is 0 while ``test_mode`` is low. In
 release 1.1 chain 4 holds 1,431 flops, and in release 2.3 chain 5 does.
-In release 2.4 every ``core_clk`` chain holds 1,429 or 1,430 flops.
+In releases 2.4 and 2.5 every ``core_clk`` chain holds 1,429 or 1,430 flops.
 From release 2.3 ``scan_en`` is timed in the shift mode with a budget of
 10 ns latest and 0 ns earliest after the mean clock arrival, against both
 clocks (specification, Scan).

@@ -1,6 +1,46 @@
 Release notes
 =============
 
+Release 2.5
+-----------
+
+Release 2.5 of ``dpd_adapt`` is a new layout of release 2.4's function,
+with one fault of the sequencer mended. It keeps release 2.2's floorplan,
+pins and flow. Its release run (run 154 in runs/, a clean checkout of
+commit 50d3f57) ended SIGNOFF PASS (29 checks passed, the lock check not
+applicable in that folder) with no unlisted failure in the own checks'
+summary, and ``signoff run --release`` passed in its checkout (30
+checks). The span and route overflow targets are still missed and stand
+in ``signoff/pending``.
+
+What changed:
+
+* With the engine halted and idle, a start written after an abort, in a
+  write of its own or with the abort in one write, arms the capture when
+  the halt clears, and the block runs from an initialized factor and ends
+  done. In release 2.4 both writes were answered ok, but the start was
+  dropped: STATUS read 0x0300 once the halt cleared and no block ran. A
+  start written before the abort is still dropped, as before.
+* The flow places a spare cluster beside the port registers of capture,
+  the sequencer and the ring node, 79 clusters in all, so that every unit
+  keeps spares in its region.
+* New views in ``views/``. The timing arcs moved with the new layout
+  (integration notes, Releases).
+
+Figures of release 2.5 (run 154): setup +0.121 ns at the slow corner,
+hold +0.064 ns at the fast corner, the shift mode's worst setup +13.388 ns
+at the slow corner, insertion delay 2.318 ns and skew 0.509 ns (the
+project's check), static drop 0.34% (VDD) and 0.30% (VSS), 77.622 mW on
+the workload (release 2.4: 78.026 mW), DRC and LVS clean, 198 update
+cycles, coverage 99.2% of lines and 98.2% of branches, 29 of 30 and 19 of
+20 mutants caught, and 80,698 synthesized cells by sign-off's count. The
+ECO reserve's 79 clusters are unused, with no register more than 197 um
+from a spare flop and no cell more than 209 um from a spare logic cell.
+
+Release 2.5 is delivered with the RTL, model, testbench, constraints and
+flow of this checkout, the views in ``views/`` and the record of its runs
+(``runs/release_2_5.rst``).
+
 Release 2.4
 -----------
 
@@ -48,7 +88,7 @@ ECO reserve's 77 clusters are unused, with no register more than 200 um
 from a spare flop and no cell more than 208 um from a spare logic cell.
 
 Release 2.4 is delivered with the RTL, model, testbench, constraints and
-flow of this checkout, the views in ``views/`` and the record of its runs
+flow of commit d9c5ca2, its views and the record of its runs
 (``runs/release_2_4.rst``). ECO 2's patches, change list and configuration
 stay in ``eco/eco2/``, and run at commit d41b155.
 

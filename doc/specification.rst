@@ -93,15 +93,17 @@ RTL                   seed 0   seed 1   seed 2   seed 3   high
 release 2.2           82,059   82,041   81,945   81,608
 release 2.3 (ECO 2)   81,817   81,938   81,864   81,574
 release 2.4           81,781   81,904   82,121   81,965   80,758
+release 2.5                                               80,703
 ===================== ======== ======== ======== ======== ========
 
 Releases 2.2 and 2.3 kept the best of the four medium builds (seed 3 in
 both). For release 2.4 none of the four met its bar of 81,700 cells, and
 neither did a medium build for area (81,792), so synthesis runs at high
-effort from release 2.4. A cell count that is written for a fix before its
+effort from release 2.4, and the medium builds of release 2.5 were not
+made one by one. A cell count that is written for a fix before its
 first run must allow for the spread, since the kept build can fall
 anywhere within it. The counts of 81,700 for the fix of H-1 and for
-release 2.4 (Layout targets) left no room for it.
+release 2.4 left no room for it.
 
 Number formats
 --------------
