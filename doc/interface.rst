@@ -305,4 +305,8 @@ start and abort written while halted and idle   the later acts when the halt cle
                                                 and then arms the capture, so the block initializes
                                                 the factor. After a start followed by an abort the
                                                 start is dropped and the engine stays idle
+start and abort written while halted in a block the phase reads idle only when the halt clears, so
+                                                a start in the abort's write or after it is
+                                                answered busy and sets start_refused, and the abort
+                                                returns the engine to idle when the halt clears
 =============================================== =====================================================

@@ -187,5 +187,10 @@ Not checked
   second start or a second abort, reach the sequencer only in the unit
   testbench. Two ring writes are at least nine ring cycles apart, and the
   register file's abort and start of one write five core cycles apart.
+* A start written with an abort or after it while a halted block is in
+  progress is answered busy, since the register file judges the start
+  against the phase, which reads idle only when the halt clears. That
+  outcome was read from the RTL and written into the interface
+  specification after the release run, and no testbench drives it.
 * The spare anchors were judged on this layout only. A unit whose port
   registers lead by fewer than 16 still depends on the grid's votes.
